@@ -368,3 +368,75 @@ scheme = "other"
 from   = ["u_pll_control.pll_enable"]
 to     = ["scan_out"]
 reason = "a chain end carries no functional data outside shift mode; in shift every register runs on the scan clock"
+
+# ======================================================================
+# Faults in the own checks
+# ======================================================================
+
+# Each fault damages a built file of the copy, or patches its RTL, and
+# runs one own check through tests/faults/faults.mk on two threads. make
+# takes place.odb as made (-o), so that no layout stage reruns in the copy.
+
+[[fault]]
+name    = "floorplan_macro_in_pll_halo"
+build   = "python3 tests/faults/macro_in_pll_halo.py"
+command = "make -f Makefile -f tests/faults/faults.mk check-floorplan -o build/kanpur_sst/place.odb || { grep '^FAIL' build/kanpur_sst/logs/check_floorplan.log; false; }"
+says    = "FAIL macro.buffer_above_pll"
+needs   = ["build/kanpur_sst/place.def"]
+release = true
+
+[[fault]]
+name    = "xstate_bvalid_without_reset"
+patch   = "tests/faults/bvalid_without_reset.patch"
+command = "make -f Makefile -f tests/faults/faults.mk xstate-check"
+says    = "FAIL: unknown control outputs in mode func bypass shift"
+release = true
+
+# The chain list is traced before the damage, so it still gives the
+# chain its full length.
+[[fault]]
+name    = "scan_shift_input_tied"
+build   = "make -f Makefile -f tests/faults/faults.mk build/kanpur_sst/checks_sim/scan/netlist.v -o build/kanpur_sst/place.odb && python3 tests/faults/scan_input_tied.py"
+command = "make -f Makefile -f tests/faults/faults.mk scan-shift-check -o build/kanpur_sst/place.odb"
+says    = "FAIL: scan shift"
+needs   = ["build/kanpur_sst/place.odb"]
+release = true
+
+[[fault]]
+name    = "clock_tree_weak_buffers"
+build   = "python3 tests/faults/weak_clock_buffers.py"
+command = "make -f Makefile -f tests/faults/faults.mk clock_tree_func_fast"
+says    = "FAIL func/fast core insertion"
+needs   = ["build/kanpur_sst/final.def", "build/signoff/kanpur_sst/parasitics/FF.spef"]
+release = true
+
+[[fault]]
+name    = "slvt_every_cell"
+build   = "python3 tests/faults/slvt_cells.py"
+command = "make -f Makefile -f tests/faults/faults.mk slvt_share"
+says    = "FAIL slvt_share"
+needs   = ["build/kanpur_sst/final.def"]
+release = true
+
+[[fault]]
+name    = "utilization_wide_die"
+build   = "python3 tests/faults/wide_die.py"
+command = "make -f Makefile -f tests/faults/faults.mk utilization_check"
+says    = "FAIL aspect"
+needs   = ["build/kanpur_sst/place.def"]
+release = true
+
+[[fault]]
+name    = "ir_pll_drop_raised"
+build   = "python3 tests/faults/raise_ir_drop.py"
+command = "make -f Makefile -f tests/faults/faults.mk ir_check"
+says    = "FAIL ir_drop VDD_PLL"
+release = true
+
+[[fault]]
+name    = "vddpll_joined_to_vdd"
+build   = "python3 tests/faults/vdd_pll_joined.py"
+command = "make -f Makefile -f tests/faults/faults.mk vddpll_isolation"
+says    = "FAIL shapes.no_contact"
+needs   = ["build/kanpur_sst/final.def"]
+release = true
