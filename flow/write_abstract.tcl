@@ -22,7 +22,13 @@ foreach name {VDD VSS VDD_PLL} {
 # Abstract and netlist
 # ======================================================================
 
-# Every layer that the block uses is closed over the whole die, so the
-# top routes nothing across it.
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$::env(DESIGN).lef
+# Every layer below the supply layer is closed over the whole outline,
+# so the top routes nothing across the block. The supply layer is opened
+# again from the writer's draft, with every strap on it a pin.
+set abstract_draft $handoff_dir/work/$::env(DESIGN)_draft.lef
+set abstract_lef   $handoff_dir/$::env(DESIGN).lef
+file mkdir [file dirname $abstract_draft]
+write_abstract_lef -bloat_occupied_layers $abstract_draft
+source [file join [file dirname [info script]] abstract_supply.tcl]
+
 write_verilog $handoff_dir/$::env(DESIGN).v
