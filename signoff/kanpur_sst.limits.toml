@@ -24,9 +24,19 @@ macro_mw.channel_pll        = 4.0
 
 [[timing.clock]]
 name           = "core_clk"
-modes          = ["func", "bypass", "shift"]
+modes          = ["func"]
 period_ns      = 0.868
 uncertainty_ns = [0.008, 0.026]
+
+# In bypass and shift the core tree runs on ref_clk or scan_clk. The PLL
+# output may still be declared there, where it reaches only the bypass
+# multiplexer input.
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["bypass", "shift"]
+period_ns      = 0.868
+uncertainty_ns = [0.008, 0.026]
+optional       = true
 
 [[timing.clock]]
 name           = "ctrl_clk"
@@ -92,3 +102,11 @@ min    = 1.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max    = 8
+
+# ------------------------------------------------------------------
+# Outline frozen at RTL freeze (232.956 x 194.130 um, 53% at 1.2:1)
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 45224
