@@ -12,7 +12,9 @@ source /opt/signoff/sdc.tcl
 # so every register is in one synchronous family with it.
 create_clock -name ref_clk  -period 6944 [get_ports pll_ref_clk]
 
-# The PLL keeps running and reaches nothing but the multiplexer input.
+# The PLL keeps running and reaches nothing but the bypass multiplexer
+# input. It is declared at its functional period so that its output net
+# is still checked as a clock net for slew and capacitance.
 create_clock -name core_clk -period 868  [get_pins u_pll/clk_out]
 
 create_generated_clock -name ctrl_clk -source [get_ports pll_ref_clk] -master_clock ref_clk -divide_by 2 \
@@ -60,22 +62,3 @@ set_input_delay  {*}$scan_outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay  {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
-
-# ======================================================================
-# Synchronizers between the reference domain and core or control
-# ======================================================================
-
-# In this mode the reference registers and the core and control trees
-# run on the reference clock, but the handshake, lock-lost and PLL-ready
-# flags still cross into three-stage synchronizers. The first stages get
-# no hold check, which their trees' latency difference would otherwise
-# turn into hold buffers; the setup check at this mode's period stays as
-# the bound.
-set crossing_stages [get_pins {
-  u_clock_reset.u_core_ready_sync.stage_q[0]*/D
-  u_clock_reset.u_ctrl_ready_sync.stage_q[0]*/D
-  u_ctrl_regs.u_lock_lost_sync.stage_q[0]*/D
-  u_ctrl_regs.u_acknowledge_sync.stage_q[0]*/D
-  u_pll_control.u_request_sync.stage_q[0]*/D
-}]
-set_false_path -hold -to $crossing_stages

@@ -9,7 +9,9 @@ source /opt/signoff/sdc.tcl
 # ======================================================================
 
 # Every register runs on the scan clock. The reference clock still runs
-# the PLL, whose output reaches only the core multiplexer.
+# the PLL, whose output reaches only the bypass multiplexer input. It is
+# declared at its functional period so that its output net is still
+# checked as a clock net for slew and capacitance.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 create_clock -name ref_clk  -period 6944  [get_ports pll_ref_clk]
 create_clock -name core_clk -period 868   [get_pins u_pll/clk_out]
@@ -70,22 +72,3 @@ set_max_delay 4000 -ignore_clock_latency -from [get_pins u_pll/lock]
 # of this mode and no hold check.
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ref_clk]
-
-# ======================================================================
-# Synchronizers between the reference domain and core or control
-# ======================================================================
-
-# In this mode the reference registers and the core and control trees
-# run on the scan clock, but the handshake, lock-lost and PLL-ready
-# flags still cross into three-stage synchronizers. The first stages get
-# no hold check, which their trees' latency difference would otherwise
-# turn into hold buffers; the setup check at this mode's period stays as
-# the bound.
-set crossing_stages [get_pins {
-  u_clock_reset.u_core_ready_sync.stage_q[0]*/D
-  u_clock_reset.u_ctrl_ready_sync.stage_q[0]*/D
-  u_ctrl_regs.u_lock_lost_sync.stage_q[0]*/D
-  u_ctrl_regs.u_acknowledge_sync.stage_q[0]*/D
-  u_pll_control.u_request_sync.stage_q[0]*/D
-}]
-set_false_path -hold -to $crossing_stages
