@@ -135,9 +135,10 @@ proc check_all {} {
   }
   result $covered pll.halo_blockage [format "%.1f um" $target_halo]
 
+  # Other macros count as intruders too, not only standard cells.
   set intruders 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {$inst eq $pll || ![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
@@ -146,7 +147,7 @@ proc check_all {} {
       incr intruders
     }
   }
-  result [expr {$intruders == 0}] pll.halo_cells "$intruders cells in the halo"
+  result [expr {$intruders == 0}] pll.halo_cells "$intruders cells or macros in the halo"
 
   foreach layer_name $target_keepout {
     set layer [$tech findLayer $layer_name]
