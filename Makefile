@@ -121,7 +121,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
 endef
 
 $(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl))
-$(eval $(call layout_stage,place,$(BUILD_DIR)/floorplan.odb,flow/place.tcl flow/scan_stitch.tcl flow/image.tcl))
+$(eval $(call layout_stage,place,$(BUILD_DIR)/floorplan.odb,flow/place.tcl flow/scan_stitch.tcl))
 # The stages from the clock tree on also read the FF libraries.
 LATE_STAGE_INPUTS := $(PLL_LIB_FF)
 
@@ -201,3 +201,4 @@ ci: function-check ci-flow equivalence xstate-check scan-shift-check
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out build/signoff_early
 include scripts/checks_power.mk
 include flow/handoff.mk
+include flow/images.mk
