@@ -7,6 +7,10 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func bypass shift
 FINAL_DB        := $(BUILD_DIR)/finish.odb
 
+# The models and clock figures are timed on the sign-off run's
+# extraction of the same layout.
+MODEL_SPEF_DIR  ?= build/signoff/$(DESIGN)/parasitics
+
 # ======================================================================
 # Typical corner
 # ======================================================================
@@ -15,7 +19,20 @@ PLL_LIB_TT      ?= views/channel_pll_tt.lib
 CELL_LIBS_TT    := $(call cell_libs,LVT RVT SLVT,TT)
 MACRO_LIBS_TT   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib $(PLL_LIB_TT)
 
-export HANDOFF_DIR CELL_LIBS_TT MACRO_LIBS_TT
+export HANDOFF_DIR CELL_LIBS_TT MACRO_LIBS_TT MODEL_SPEF_DIR
+
+# ======================================================================
+# Names
+# ======================================================================
+
+corner_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+signoff_spef = $(MODEL_SPEF_DIR)/$(call corner_upper,$(1)).spef
+
+# $(call model_name,MODE,CORNER): the functional models keep the plain name.
+model_name   = $(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2)
+
+MODEL_NAMES  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call model_name,$(mode),$(corner))))
+CLOCK_NAMES  := clocks_ss clocks_ff
 
 # ======================================================================
 # Views
@@ -28,14 +45,16 @@ HANDOFF_VIEWS := \
   $(HANDOFF_DIR)/$(DESIGN).gds \
   $(HANDOFF_DIR)/$(DESIGN).lef \
   $(HANDOFF_DIR)/$(DESIGN).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach name,$(MODEL_NAMES),$(HANDOFF_DIR)/$(name).lib $(HANDOFF_DIR)/reports/arcs_$(name).rpt) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
-  $(HANDOFF_DIR)/reports/clocks_ss.rpt \
-  $(HANDOFF_DIR)/reports/clocks_ff.rpt
+  $(foreach name,$(CLOCK_NAMES),$(HANDOFF_DIR)/reports/$(name).rpt)
 
-.PHONY: handoff
+.PHONY: handoff handoff-models
 handoff: $(HANDOFF_VIEWS)
+
+handoff-models: $(foreach name,$(MODEL_NAMES),$(HANDOFF_DIR)/$(name).lib) \
+                $(foreach name,$(CLOCK_NAMES),$(HANDOFF_DIR)/reports/$(name).rpt)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -49,15 +68,38 @@ $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DB) flow/write_parasitics.tcl $(HANDOFF
 	@mkdir -p $(@D) $(LOG_DIR)
 	HANDOFF_CORNER=$* $(call run_router,flow/write_parasitics.tcl,$(LOG_DIR)/handoff_spef_$*.log)
 
-# Each corner's model is written in a session of its own.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef flow/write_timing_model.tcl $(CONSTRAINTS) $(HANDOFF_COMMON)
-	@mkdir -p $(HANDOFF_DIR)/work
-	HANDOFF_CORNER=$* $(call run_router,flow/write_timing_model.tcl,$(LOG_DIR)/handoff_lib_$*.log)
-
 # The budget registers of every mode are chosen at SS.
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN)_ss.spef flow/handoff_sdc.tcl $(CONSTRAINTS) $(HANDOFF_COMMON)
-	@mkdir -p $(HANDOFF_DIR)/work
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(call signoff_spef,ss) flow/handoff_sdc.tcl $(CONSTRAINTS) $(HANDOFF_COMMON)
+	@mkdir -p $(HANDOFF_DIR)/work $(LOG_DIR)
 	HANDOFF_CORNER=ss HANDOFF_MODE=$* $(call run_router,flow/handoff_sdc.tcl,$(LOG_DIR)/handoff_sdc_$*.log)
+
+# ======================================================================
+# Timing models
+# ======================================================================
+
+# Each mode and corner is written in a session of its own. The writer's
+# draft and the measured clock arrivals come from one session, and the
+# generator adds the arcs that the writer leaves out.
+# $(call handoff_model,MODE,CORNER,NAME)
+define handoff_model
+$(HANDOFF_DIR)/work/$(3)_writer.lib $(HANDOFF_DIR)/work/$(3)_measured.json &: $(FINAL_DB) $(call signoff_spef,$(2)) \
+    flow/write_timing_model.tcl $(CONSTRAINTS) $(HANDOFF_COMMON)
+	@mkdir -p $(HANDOFF_DIR)/work $(LOG_DIR)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(call run_router,flow/write_timing_model.tcl,$(LOG_DIR)/handoff_lib_$(3).log)
+
+$(HANDOFF_DIR)/$(3).lib $(HANDOFF_DIR)/reports/arcs_$(3).rpt &: $(HANDOFF_DIR)/work/$(3)_writer.lib \
+    $(HANDOFF_DIR)/work/$(3)_measured.json flow/write_model_arcs.py
+	@mkdir -p $(HANDOFF_DIR)/reports
+	python3 flow/write_model_arcs.py $(HANDOFF_DIR)/work/$(3)_writer.lib $(HANDOFF_DIR)/work/$(3)_measured.json \
+	  $(HANDOFF_DIR)/$(3).lib $(HANDOFF_DIR)/reports/arcs_$(3).rpt
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_model,$(mode),$(corner),$(call model_name,$(mode),$(corner))))))
+
+# ======================================================================
+# Clock figures
+# ======================================================================
 
 $(HANDOFF_DIR)/reports/clocks_%.rpt: $(HANDOFF_DIR)/$(DESIGN)_%.spef flow/handoff_clocks.tcl $(CONSTRAINTS) $(HANDOFF_COMMON)
 	@mkdir -p $(@D)

@@ -39,7 +39,7 @@ proc at_mean_arrival {clock} {
 
 set work $handoff_dir/work/${design}_${mode}_read.sdc
 write_text $work $text
-read_spef $handoff_dir/${design}_$::env(HANDOFF_CORNER).spef
+read_signoff_parasitics
 read_sdc $work
 
 # The layout flow's own branch for the scan enable is not taken here, so
