@@ -30,9 +30,11 @@ signoff_spef = $(MODEL_SPEF_DIR)/$(call corner_upper,$(1)).spef
 
 # $(call model_name,MODE,CORNER): the functional models keep the plain name.
 model_name   = $(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2)
+# $(call clocks_name,MODE,CORNER)
+clocks_name  = clocks_$(if $(filter func,$(1)),,$(1)_)$(2)
 
 MODEL_NAMES  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call model_name,$(mode),$(corner))))
-CLOCK_NAMES  := clocks_ss clocks_ff
+CLOCK_NAMES  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(call clocks_name,$(mode),$(corner))))
 
 # ======================================================================
 # Views
@@ -101,7 +103,14 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 # Clock figures
 # ======================================================================
 
-$(HANDOFF_DIR)/reports/clocks_%.rpt: $(HANDOFF_DIR)/$(DESIGN)_%.spef flow/handoff_clocks.tcl $(CONSTRAINTS) $(HANDOFF_COMMON)
-	@mkdir -p $(@D)
-	HANDOFF_CORNER=$* $(call run_router,flow/handoff_clocks.tcl,$(LOG_DIR)/handoff_clocks_$*.log)
-	@cat $@
+# $(call handoff_clocks,MODE,CORNER,NAME)
+define handoff_clocks
+$(HANDOFF_DIR)/reports/$(3).rpt $(HANDOFF_DIR)/reports/$(3).json &: $(FINAL_DB) $(call signoff_spef,$(2)) \
+    flow/handoff_clocks.tcl $(CONSTRAINTS) $(HANDOFF_COMMON)
+	@mkdir -p $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/work $(LOG_DIR)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(call run_router,flow/handoff_clocks.tcl,$(LOG_DIR)/handoff_$(3).log)
+	@cat $(HANDOFF_DIR)/reports/$(3).rpt
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
+  $(eval $(call handoff_clocks,$(mode),$(corner),$(call clocks_name,$(mode),$(corner))))))
