@@ -114,3 +114,14 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
   $(eval $(call handoff_clocks,$(mode),$(corner),$(call clocks_name,$(mode),$(corner))))))
+
+# ======================================================================
+# Eight-copy test top
+# ======================================================================
+
+include scripts/chip_top/timing.mk
+-include scripts/chip_top/layout.mk
+
+# Outside continuous integration.
+.PHONY: chip-top
+chip-top: chip-top-timing chip-top-layout
