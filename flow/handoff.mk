@@ -62,13 +62,19 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(FINAL_DB) flow/write_abstract.tcl $(HANDOFF_COMMON)
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(FINAL_DB) flow/write_abstract.tcl flow/abstract_supply.tcl $(HANDOFF_COMMON)
 	@mkdir -p $(@D) $(LOG_DIR)
 	HANDOFF_CORNER=ss $(call run_router,flow/write_abstract.tcl,$(LOG_DIR)/handoff_abstract.log)
 
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DB) flow/write_parasitics.tcl $(HANDOFF_COMMON)
-	@mkdir -p $(@D) $(LOG_DIR)
-	HANDOFF_CORNER=$* $(call run_router,flow/write_parasitics.tcl,$(LOG_DIR)/handoff_spef_$*.log)
+# The parasitics handed over are those of the sign-off extraction, which
+# the models and the budget registers are timed with.
+define handoff_spef
+$(HANDOFF_DIR)/$(DESIGN)_$(1).spef: $(call signoff_spef,$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
 
 # The budget registers of every mode are chosen at SS.
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(call signoff_spef,ss) flow/handoff_sdc.tcl $(CONSTRAINTS) $(HANDOFF_COMMON)
