@@ -233,6 +233,55 @@ detailed_placement
 puts "cts: $gate_copies clock gate copies"
 
 # ======================================================================
+# Divider on the trunk
+# ======================================================================
+
+# The divider is clocked from the first trunk repeater, ahead of the
+# buffers that balance the core registers, and stands with its buffer and
+# the control multiplexer at the centre of the control registers. The
+# control tree then starts early enough to be padded into the core
+# arrival window, so core-to-control paths see no offset between trees.
+set divider_inst [$block findInst $divider_instance]
+$divider_inst swapMaster [$db findMaster $divider_master]
+set path_net [[$divider_inst findITerm QN] getNet]
+set other_loads {}
+foreach iterm [$path_net getITerms] {
+  set inst [$iterm getInst]
+  set cell [[$inst getMaster] getName]
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[regexp {^(INV|BUF)x[0-9]+[a-z]*_ASAP7_75t_[LRS]+$} $cell]} {
+    $inst swapMaster [$db findMaster $divider_path_inverter]
+    lappend divider_cells [$inst getName]
+  } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+    lappend other_loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+
+# The toggle logic hangs behind a buffer of its own, so that the
+# divider output drives only the control clock path and its scan load.
+if {[llength $other_loads] > 0} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $other_loads \
+    -buffer_name divider_load_buffer -net_name divider_load
+}
+
+set control_loads {}
+foreach iterm [[[[$block findInst $control_mux] findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend control_loads $iterm
+  }
+}
+lassign [centre_of $control_loads] cx cy
+foreach name [concat [list $divider_instance] $divider_cells] {
+  set inst [$block findInst $name]
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# ======================================================================
 # Clock trees
 # ======================================================================
 
@@ -240,15 +289,30 @@ puts "cts: $gate_copies clock gate copies"
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_tree_layers
 
+# A gate with a few registers drives them itself. Left to the tree
+# builder, each such gate gets a root buffer of its own, which adds about
+# 20 ps to the latest sinks.
 set gated_nets {}
+set direct_gates 0
 set other_roots {}
 set control_root ""
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    set net [[$inst findITerm GCLK] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > $clock_gate_direct} {
+      lappend gated_nets [$net getName]
+    } else {
+      incr direct_gates
+    }
   }
 }
+puts "cts: [llength $gated_nets] gated trees, $direct_gates gates driving their registers directly"
+
 foreach source $other_clock_sources {
   if {[string first / $source] > 0} {
     set net [[get_pins $source] net]
@@ -365,10 +429,19 @@ proc hang_on_tree {iterm taps target reach name} {
     }
     set reach [expr {2 * $reach}]
   }
-  set near [lrange [lsort -integer -index 4 [lmap tap $near {
+  # The nearest taps are mostly late leaves at the far corners, so the
+  # nearest taps that arrive before the target are tried as well.
+  set ranked [lsort -integer -index 4 [lmap tap $near {
     lassign $tap net tx ty at
     list $net $tx $ty $at [expr {abs($tx - $px) + abs($ty - $py)}]
-  }]] 0 [expr {$::sram_tap_choices - 1}]]
+  }]]
+  set early [lmap tap $ranked {
+    if {[lindex $tap 3] >= $target} { continue }
+    set tap
+  }]
+  set near [lsort -unique -index 0 [concat \
+    [lrange $ranked 0 [expr {$::sram_tap_choices - 1}]] \
+    [lrange $early 0 [expr {$::sram_tap_choices - 1}]]]]
 
   set buffers {}
   set input $iterm
@@ -414,64 +487,207 @@ set taps [tree_taps $tree_root core_clk]
 lassign [register_window core_clk] window_low window_mean window_high
 puts [format "cts: core registers %.1f to %.1f ps, mean %.1f" $window_low $window_high $window_mean]
 
+# The SRAM clock pins sit at the end of the longest tap wires, which
+# read later once routed, so they are aimed at the start of the window.
 set index 0
 foreach iterm $sram_pins {
-  hang_on_tree $iterm $taps $window_mean $sram_reach sram_clock_$index
+  hang_on_tree $iterm $taps $window_low $sram_reach sram_clock_$index
   incr index
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The divider is a core register and starts the control tree, so it is
-# clocked early in the core window: late enough for core skew, early
-# enough for the control insertion limit.
-set divider_inst [$block findInst $divider_instance]
-regsub {_[LR]$} [[$divider_inst getMaster] getName] _SL master
-$divider_inst swapMaster [$db findMaster $master]
-set path_net [[$divider_inst findITerm QN] getNet]
-set other_loads {}
-foreach iterm [$path_net getITerms] {
-  set inst [$iterm getInst]
-  set cell [[$inst getMaster] getName]
-  if {![$iterm isInputSignal]} {
-    continue
+# ======================================================================
+# Control and reference trees into the core window
+# ======================================================================
+
+# Each tree is padded by chains of clock buffers beside its multiplexer:
+# the control tree on the divided clock input, the reference tree at its
+# root, which serves bypass and shift alike, and in shift on the scan
+# clock inputs. A chain grows while each buffer brings the tree's mean
+# arrival nearer the core registers, and a buffer that would carry it
+# further away is taken out again. Every chain is fixed against later
+# repair.
+proc group_mean {pins clock scene} {
+  set sum   0.0
+  set count 0
+  foreach pin $pins {
+    set late [late_arrival $pin $clock $scene]
+    if {$late ne ""} {
+      set sum [expr {$sum + $late}]
+      incr count
+    }
   }
-  if {[regexp {^(INV|BUF)x[0-9]+[a-z]*_ASAP7_75t_[LRS]+$} $cell]} {
-    $inst swapMaster [$db findMaster $divider_path_inverter]
-  } elseif {[[$iterm getMTerm] getName] ne "SI"} {
-    lappend other_loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  if {$count == 0} {
+    error "no pin of the group is reached by $clock in scene $scene"
   }
+  return [expr {$sum / $count}]
 }
 
-# The toggle logic hangs behind a buffer of its own, so that the
-# divider output drives only the control clock path and its scan load.
-if {[llength $other_loads] > 0} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $other_loads \
-    -buffer_name divider_load_buffer -net_name divider_load
+# The newest buffer of a chain stands next to the padded pin.
+proc newest_pad {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$iterm isOutputSignal] ? [$other isInputSignal] : [$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "no buffer beside [get_full_name $pin]"
 }
 
-lassign [register_window core_clk] window_low window_mean window_high
-set target [expr {$window_high - $divider_window_margin}]
-set taps [tree_taps $tree_root core_clk]
-lassign [$divider_inst getLocation] dx dy
-set best ""
-set best_gap 1e9
-foreach tap $taps {
-  lassign $tap net tx ty at
-  if {abs($tx - $dx) + abs($ty - $dy) > [ord::microns_to_dbu $divider_reach] || $at > $target} {
-    continue
+proc remove_pad {buffer} {
+  global block
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
   }
-  if {$target - $at < $best_gap} {
-    set best $net
-    set best_gap [expr {$target - $at}]
-  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
-$divider disconnect
-$divider connect $best
+
+# Distance of a group from the centre of each window, in half widths,
+# taken at the worst scene.
+proc window_distance {pins clock windows} {
+  set worst 0.0
+  set means {}
+  foreach {scene centre half} $windows {
+    set mean [group_mean $pins $clock $scene]
+    lappend means [format %.1f $mean]
+    set worst [expr {max($worst, abs($mean - $centre) / $half)}]
+  }
+  return [list $worst $means]
+}
+
+proc pad_clock_input {pin_name pins clock windows prefix} {
+  global block clock_pad_cell clock_pad_limit
+  set pin   [get_pins $pin_name]
+  set inst  [$block findInst [get_full_name [$pin instance]]]
+  lassign [$inst getLocation] x y
+  lassign [window_distance $pins $clock $windows] distance means
+  set start $means
+  set count 0
+  while {$count < $clock_pad_limit} {
+    if {[get_property $pin direction] eq "output"} {
+      set target_args [list -net [get_nets -of_objects $pin]]
+    } else {
+      set target_args [list -load_pins $pin]
+    }
+    insert_buffer -buffer_cell $clock_pad_cell {*}$target_args \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    estimate_parasitics -placement
+    lassign [window_distance $pins $clock $windows] next next_means
+    if {$next >= $distance} {
+      remove_pad [newest_pad $pin]
+      estimate_parasitics -placement
+      break
+    }
+    set distance $next
+    set means    $next_means
+    incr count
+  }
+  foreach buffer [$block getInsts] {
+    if {[string match ${prefix}_* [$buffer getName]]} {
+      set_dont_touch [get_cells [$buffer getName]]
+    }
+  }
+  puts "cts: $pin_name padded by $count buffers, $clock mean $start to $means ps against {$windows}"
+  return $count
+}
+
+# Groups are taken in func, where each tree has its own clock.
+set core_pins {}
+set index 0
+foreach pin [sink_pins core_clk] {
+  if {$index % $clock_core_sample == 0} {
+    lappend core_pins $pin
+  }
+  incr index
+}
+set control_pins   [sink_pins ctrl_clk]
+
+# The reference clock reaches the core tree too through the bypass
+# multiplexer, so its registers are found behind the reference
+# multiplexer instead.
+proc tree_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+        set output $candidate
+      }
+    }
+    if {$output ne "" && [regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+      lappend pins {*}[tree_sinks [$output getNet]]
+    } else {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+set reference_pins [tree_sinks [[[$block findInst $reference_mux] findITerm Y] getNet]]
+puts "cts: [llength $core_pins] core, [llength $control_pins] control and [llength $reference_pins] reference sinks balanced"
+
+puts [format "cts: divider on %s at %.1f ps" [[lindex $trunk_nets 1] getName] \
+        [late_arrival [get_pins [$divider_inst getName]/CLK] core_clk]]
+
+read_test_modes
+
+# The control path holds more cell delay than the core tree and shrinks
+# more at FF, so it is centred in the core window of the registers at SS
+# and at FF together.
+proc scene_window {pins clock scene} {
+  set arrivals {}
+  foreach pin $pins {
+    set late [late_arrival $pin $clock $scene]
+    if {$late ne ""} {
+      lappend arrivals $late
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set low  [lindex $arrivals 0]
+  set high [lindex $arrivals end]
+  return [list $scene [expr {($low + $high) / 2}] [expr {max(1.0, ($high - $low) / 2)}]]
+}
+
+set_mode func
+pad_clock_input $control_mux/A1 $control_pins ctrl_clk \
+  [concat [scene_window $core_pins core_clk slow] [scene_window $core_pins core_clk fast]] control_pad
+
+set_mode bypass
+set core_mean [group_mean $core_pins ref_clk bypass_slow]
+pad_clock_input $reference_mux/Y $reference_pins ref_clk [list bypass_slow $core_mean 1.0] reference_pad
+
+# In shift every tree starts at scan_clk, so the latest one sets the
+# target and the other two are padded up to it.
+set_mode shift
+set shift_groups [list \
+  $core_mux      $core_pins      core_shift_pad \
+  $control_mux   $control_pins   control_shift_pad \
+  $reference_mux $reference_pins reference_shift_pad]
+set target 0.0
+foreach {mux pins prefix} $shift_groups {
+  set target [expr {max($target, [group_mean $pins scan_clk shift_slow])}]
+}
+foreach {mux pins prefix} $shift_groups {
+  pad_clock_input $mux/B1 $pins scan_clk [list shift_slow $target 1.0] $prefix
+}
+
+set_mode func
+global_connect
+detailed_placement
 estimate_parasitics -placement
-puts [format "cts: divider on %s at %.1f ps, core window %.1f to %.1f" [$best getName] \
-        [late_arrival [get_pins [$divider_inst getName]/CLK] core_clk] $window_low $window_high]
 
 proc mean_register_arrival {clock} {
   set sum   0.0
@@ -547,8 +763,12 @@ foreach iterm [$divider_output getITerms] {
 # ======================================================================
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+foreach mode [concat func $test_modes] {
+  set_mode $mode
+  read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : "constraints/$::env(DESIGN)_$mode.sdc"}]
+  set_propagated_clock [all_clocks]
+}
+set_mode func
 estimate_parasitics -placement
 report_stage cts_tree
 
@@ -557,12 +777,8 @@ report_stage cts_tree
 set_max_fanout 24 [current_design]
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
 
-# Hold in shift and bypass, where the control tree starts at scan_clk or
-# the reference clock and meets the core tree unbalanced.
-read_test_modes
-set_max_fanout 24 [current_design]
+# Hold in every mode, then setup and limits again in func.
 repair_all_modes
 detailed_placement
 check_placement

@@ -97,10 +97,17 @@ set sram_tap_choices        8
 set clock_leaf_cell         BUFx4_ASAP7_75t_SL
 set clock_gate_span         30.0
 set clock_gate_least        2
+set clock_gate_direct       8
 set divider_instance        {u_clock_reset.divider_q$_DFF_P_}
+set divider_master          SDFHx4_ASAP7_75t_SL
 set divider_path_inverter   INVx3_ASAP7_75t_SL
-set divider_window_margin   60.0
-set divider_reach           60.0
+set divider_cells           {u_clock_reset.u_ctrl_divider_buffer.u_cell u_clock_reset.u_ctrl_mux.u_cell}
+set control_mux             u_clock_reset.u_ctrl_mux.u_cell
+set reference_mux           u_clock_reset.u_ref_mux.u_cell
+set core_mux                u_clock_reset.u_core_mux.u_cell
+set clock_pad_cell          BUFx4_ASAP7_75t_SL
+set clock_pad_limit         32
+set clock_core_sample       40
 set other_clock_sources     {u_clock_reset.u_ctrl_divider_buffer.u_cell/Y pll_ref_clk}
 set forwarded_clock_buffers {u_clock_reset.u_trap_in_clk_buffer.u_cell  core
                              u_clock_reset.u_trap_out_clk_buffer.u_cell core
@@ -176,8 +183,8 @@ proc repair_all_modes {} {
 }
 
 # Late arrival of a clock's rising edge at one pin, at SS.
-proc late_arrival {pin clock} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+proc late_arrival {pin clock {scene slow}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
     return $late
   }
