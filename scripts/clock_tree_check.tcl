@@ -44,6 +44,39 @@ set mode   $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set label  "$mode/$corner"
 
+# The tree of a sink is named by the first cell behind it that is no
+# buffer, inverter or clock gate, such as a clock multiplexer.
+proc tree_root {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set iterm ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" \
+            && [[$candidate getMTerm] getName] in {A CLK}} {
+        set iterm $candidate
+      }
+    }
+    if {$iterm eq ""} {
+      return [$inst getName]
+    }
+  }
+  return "unknown"
+}
+
 proc check_all {} {
   global trees falling_masters mode corner label ocv_derate skew_limit \
          core_insertion_limit control_insertion_limit
@@ -94,7 +127,55 @@ proc check_all {} {
 
   # The timing graph holds arrivals only after a full update.
   sta::find_timing_cmd 1
+
+  # A register whose output drives a clock multiplexer, through buffers
+  # and inverters only, divides the clock of the tree behind it. Its
+  # clock pin is a through pin of the tree in every mode and not a sink,
+  # even where case analysis selects the other multiplexer input.
+  set block [ord::get_db_block]
+  set clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set through_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set register [sta::sta_to_db_inst [$pin instance]]
+    set front [list $register]
+    for {set depth 0} {$depth < 64 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach inst $front {
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            set cell [$load getInst]
+            set master [[$cell getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+              lappend next $cell
+              continue
+            }
+            if {[$cell isBlock] || [string match ICG* $master] || [$cell findITerm CLK] ne "NULL"} {
+              continue
+            }
+            foreach cell_output [$cell getITerms] {
+              if {[$cell_output isOutputSignal] && [$cell_output getNet] ne "NULL" \
+                    && [dict exists $clock_nets [[$cell_output getNet] getName]]} {
+                dict set through_pins [get_full_name $pin] [$cell getName]
+              }
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+
   set latencies [dict create]
+  set by_root   [dict create]
   set sources   [dict create]
   set unclocked {}
   set macro_sinks 0
@@ -103,6 +184,9 @@ proc check_all {} {
     set cell   [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {[string match ICG* $master]} {
+      continue
+    }
+    if {[dict exists $through_pins [get_full_name $pin]]} {
       continue
     }
     set on_macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
@@ -128,6 +212,7 @@ proc check_all {} {
       set edge_time [lindex [$clock waveform] [expr {$clock_edge eq "^" ? 0 : 1}]]
       set latency [picoseconds [expr {[$path arrival] - $edge_time}]]
       dict lappend latencies $clock_name [list $latency [get_full_name $pin] $on_macro]
+      dict lappend by_root [tree_root $pin] $latency
       dict set sources $clock_name $source
       set found 1
     }
@@ -135,6 +220,20 @@ proc check_all {} {
     if {!$found} {
       lappend unclocked [get_full_name $pin]
     }
+  }
+  dict for {name generated} $through_pins {
+    set pin [get_pins $name]
+    set arrivals {}
+    set vertex [lindex [sta::Pin_vertices $pin] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {\m(\S+) \^ \(clock prop\)} [$path tag] -> clock_name]} {
+        lappend arrivals [format "%s %.1f ps" $clock_name [picoseconds [expr {[$path arrival] - [lindex [[get_clocks $clock_name] waveform] 0]}]]]
+      }
+    }
+    $paths finish
+    puts "note $label: $name drives the clock multiplexer $generated and is a through pin of the tree, not a sink ([join $arrivals {, }])"
   }
   result [expr {[llength $unclocked] == 0}] "$label sinks" \
     "[llength $sinks] register and macro clock pins, $macro_sinks on macros, [llength $unclocked] reached by no clock [lrange $unclocked 0 2]"
@@ -161,6 +260,10 @@ proc check_all {} {
     foreach entry $entries {
       incr macro_count [lindex $entry 2]
     }
+    set latest_five [lmap entry [lrange [lreverse $entries] 0 4] {
+      format "%s %.1f" [lindex $entry 1] [lindex $entry 0]
+    }]
+    puts "note $label $role latest: [join $latest_five {, }]"
     set limit [expr {$role eq "core" ? $core_insertion_limit : $control_insertion_limit}]
     set origin [dict get $sources $core_clock]
     set text [format "%.1f ps (limit %.0f) from %s to %s over %d sinks, %d on macros" \
@@ -173,6 +276,14 @@ proc check_all {} {
     result [expr {$latest - $earliest <= $skew_limit}] "$label $role skew" \
       [format "%.1f ps (limit %.0f) between %s at %.1f and %s at %.1f" \
          [expr {$latest - $earliest}] $skew_limit $earliest_pin $earliest $latest_pin $latest]
+  }
+
+  dict for {root arrivals} $by_root {
+    set arrivals [lsort -real $arrivals]
+    puts [format "note %s: tree from %s, %d sinks, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+            $label $root [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+            [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}] \
+            [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
   }
 
   dict for {clock_name entries} $latencies {
