@@ -168,12 +168,15 @@ early: $(BUILD_DIR)/place.odb
 
 # The whole sign-off run, then every own check; each one runs even when
 # an earlier one fails, and the target fails if any of them did.
-OWN_CHECKS := clock_tree_check slvt_share utilization_check ir_check vddpll_isolation \
-              xstate-check scan-shift-check
+OWN_CHECKS := check-floorplan clock_tree_check slvt_share utilization_check ir_check \
+              vddpll_isolation xstate-check scan-shift-check
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 
 signoff: finish
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
