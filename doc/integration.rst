@@ -1,384 +1,451 @@
 .. ----------------------------------------------------------------------
-.. integration.rst : integration note for the chip level
+.. integration.rst : chip integration datasheet of the block
 .. ----------------------------------------------------------------------
 
-==============================
-kanpur-sst integration note
-==============================
+============================
+kanpur-sst integration
+============================
 
 1 Block
 =======
 
-kanpur-sst is the seam stitcher of one render channel. It is delivered as a
-hardened flat block, ``kanpur_sst``, in ASAP7 at 1.152 GHz (core period
-868 ps), with about 51,000 cells, 16 ``fakeram_256x64`` and 4
-``fakeregfile_128x64`` macros and the channel PLL ``u_pll`` as a black box.
-The chip places it eight times, once per channel, and never opens it.
+kanpur-sst is the seam stitcher of one render channel, a hardened flat ASAP7
+block (``kanpur_sst``) of about 51,000 cells with 16 ``fakeram_256x64`` and 4
+``fakeregfile_128x64`` SRAM macros and the channel PLL ``u_pll``
+(``channel_pll``) as a black box at its southwest corner. It runs at
+1.152 GHz (868 ps) from its own PLL and is the clock source of its channel.
+The render ASIC places it eight times and never opens it. Each copy locks to
+the line reference of its own channel, so the copies share no clock and no
+path between copies is timed.
 
-The views described here were built from the final layout of run 08, which
-has the supply grid, clock tree and hold repair described in this note.
-The whole sign-off run 08 passed every check that applies to the block
-(section 10). Every timing, power and drop figure rests on the abstract SRAM
-models and on the project's own PLL views, so each one is an estimate.
+Each figure names the run that made it. The runs are listed below.
+
+=====  =============================================================  ====================================
+Run    Made                                                           Record
+=====  =============================================================  ====================================
+08     block layout, sign-off extraction, sign-off run, own checks    Run 08: SIGNOFF PASS
+11     timing models, mode constraints, clock reports, model top      Run 11: timing models for the chip
+12     abstract and netlist views, routed at an eight-copy top        Run 12: abstract at an eight-copy top
+=====  =============================================================  ====================================
+
+Runs 11 and 12 read the layout of run 08. Every timing, power and drop figure
+rests on the abstract SRAM models and the project's PLL views, so each is an
+estimate.
 
 2 Views
 =======
 
-``make handoff`` writes the views into ``build/kanpur_sst/handoff/`` from the
-final database of the ``finish`` stage. A view is rebuilt whenever that
-database, the constraints or the script that writes it change. Each timing
-model is written in a session with one corner loaded, from a copy of the
-functional constraints without ``set_driving_cell``, because the model would
-otherwise count the input driver into every clock arc. The views are listed
-below.
+``make handoff`` writes the views into ``handoff/`` in the build folder from
+the final database of the ``finish`` stage with the scripts in ``flow/``, and
+rebuilds a view when that database, the constraints or its script change.
+The views are listed below.
 
-=========================  =====================================================  ========================
-File                       Contents                                               Written by
-=========================  =====================================================  ========================
-kanpur_sst.gds             layout, copy of the merged final GDS                   ``finish`` stage
-kanpur_sst.lef             abstract: signal and supply pins, obstructions         ``write_abstract.tcl``
-kanpur_sst.v               netlist of the final database                          ``write_abstract.tcl``
-kanpur_sst_ss.lib          timing model, SS 0.63 V 100 C                          ``write_timing_model.tcl``
-kanpur_sst_tt.lib          timing model, TT                                       ``write_timing_model.tcl``
-kanpur_sst_ff.lib          timing model, FF                                       ``write_timing_model.tcl``
-kanpur_sst_ss.spef         parasitics, one file per corner                        ``write_parasitics.tcl``
-kanpur_sst_tt.spef                                                                ``write_parasitics.tcl``
-kanpur_sst_ff.spef                                                                ``write_parasitics.tcl``
-kanpur_sst_func.sdc        functional mode constraints                            ``handoff_sdc.tcl``
-kanpur_sst_bypass.sdc      PLL bypass mode constraints                            ``handoff_sdc.tcl``
-kanpur_sst_shift.sdc       scan mode constraints                                  ``handoff_sdc.tcl``
-reports/clocks_ss.rpt      forwarded clocks against the register arrival, SS      ``handoff_clocks.tcl``
-reports/clocks_ff.rpt      the same at FF                                         ``handoff_clocks.tcl``
-=========================  =====================================================  ========================
+=====================================  ===============================================  ===============================  ===
+File                                   Contents                                         Written by                       Run
+=====================================  ===============================================  ===============================  ===
+kanpur_sst.gds                         merged layout, SRAM macros and PLL left empty    copy of the ``finish`` GDS       08
+kanpur_sst.lef                         abstract with signal and supply pins             write_abstract.tcl and           12
+                                                                                        abstract_supply.tcl
+kanpur_sst.v                           netlist of the final database                    write_abstract.tcl               12
+kanpur_sst_ss.spef, _tt, _ff           parasitics, one file per corner                  copy of the sign-off extraction  08
+kanpur_sst_CORNER.lib                  functional models at SS, TT and FF, arc lists    write_timing_model.tcl and       11
+                                       in ``reports/arcs_*.rpt``                        write_model_arcs.py
+kanpur_sst_MODE_CORNER.lib             bypass and shift models at SS, TT and FF         the same                         11
+kanpur_sst_func.sdc, _bypass, _shift   constraints of each mode                         handoff_sdc.tcl                  11
+reports/clocks_*.rpt and .json         clock arrivals and port slack, SS and FF         handoff_clocks.tcl               11
+views/kanpur_sst_chip.sdc              chip clocks of one copy (section 8)              written by hand, committed       n/a
+=====================================  ===============================================  ===============================  ===
 
-Every view is written from the final layout (run 08).
+The kit has one set of extraction rules, so the three SPEF files are
+identical. Each mode's SDC is the project's constraints with the sourced files
+written in place and the budget register of each tree named (section 7), so
+it reads without the sign-off tool's SDC procedures. It must be read on the
+routed block with propagated clocks.
 
-The parasitics are extracted with the kit's rules. The kit has one set of
-rules, so the three SPEF files hold the same wires and differ only in name.
+3 Placement of eight copies
+===========================
 
-Each mode's SDC is a copy of the project's constraints with its sourced files
-written in place. The port budgets of the source count from the register
-whose clock arrival lies nearest the mean of its tree, which the sign-off
-tool's SDC procedures find on the layout. The copy names that register
-(chosen at SS), so it reads without those procedures, and it sets the tree
-flag that creates the forwarded clocks. Read it on the routed block with
-propagated clocks.
+Run 12 placed, supplied and routed eight copies of the abstract at a test top
+that read nothing but the technology LEF, the cell LEFs and the abstract. Its
+arrangement is given below.
 
-3 Outline and pins
-==================
+===============================  ===================================================
+Item                             Run 12
+===============================  ===================================================
+copies                           two rows of four, ``channel0`` to ``channel7``, west
+                                 to east, then south to north
+orientation                      R0 for every copy
+copy pitch                       253.152 um by 218.160 um
+gaps between columns and rows    20.196 um and 24.030 um
+copy origins                     on a 0.432 um by 2.16 um grid
+neighbour cells                  one per signal pin, 2 um outside its edge
+chip signal layers               M2 to M7
+===============================  ===================================================
 
-The block is a rectangle of 232.956 x 194.130 um with its origin at the
-southwest corner. The outline is frozen and will not change in later runs.
-The abstract closes every layer that the block uses (M1 to M9 and the
-threshold implant layers) over the whole outline, so the chip routes nothing
-across it. The abstract carries no SYMMETRY
-statement and has been read only in R0.
+The origin grid is a common multiple of the site, the rows and the M4 and M5
+track pitches, so every pin lies on a track of the top. The north edge has no
+pins, so the gap between rows serves the south pins of the upper row. The
+checks of the test top ended as follows.
 
-The PLL sits at the southwest corner (section 5). Signal pins stand on M4 on
-the west and east edges and on M5 on the south edge, and the north edge has
-none. The table gives the edge of each interface.
+==========================================  =================================================
+Check                                       Run 12
+==========================================  =================================================
+signal nets routed, pins met from outside   5,608 of 5,608 each
+opens, router violations, wires in a copy   0, 0 and 0
+M9 supply shapes reached from above         VDD 152 of 152, VSS 168 of 168, VDD_PLL 16 of 16
+PLL ground reached, VDD_PLL kept apart      8 of 8 copies each
+==========================================  =================================================
 
-=====================================  =====  ================================================
-Ports                                  Edge   Place
-=====================================  =====  ================================================
-``trap_in0_*``                         west   upper half (y = 135.8 to 177.8 um)
-``trap_in_clk``                        west   centre (y = 96.1 um)
-``trap_in1_*``                         west   lower half, above the PLL (y = 68.5 to 95.1 um)
-``pll_ref_clk``, ``pll_bypass``        west   beside the PLL (y = 37.3 and 37.2 um)
-``trap_out0_*``                        east   upper half (y = 99.1 to 192.1 um)
-``trap_out_clk``                       east   centre (y = 96.8 um)
-``trap_out1_*``                        east   lower half (y = 2.0 to 95.1 um)
-``axi_*``, ``axi_clk``, ``*_rst_n``    south  x = 48.1 to 140.5 um, east of the PLL halo
-``scan_*``                             south  x = 140.6 to 230.9 um
-=====================================  =====  ================================================
+Run 12 did not show mirrored or rotated copies (the abstract carries no
+SYMMETRY statement and was placed in R0 only), the congestion of real chip
+channels (the neighbours stood next to the pins), the chip's wires in timing,
+the drop on the chip grid, the density rules of M5 and Pad, or a merged GDS
+of the top with its DRC deck and LVS.
 
-``pll_ref_clk`` and ``pll_bypass`` stand about 1.1 um above the PLL halo.
-Each is buffered next to its pin, so the chip sees one buffer input on
-each.
-
-4 Power
-=======
-
-The block has three supply pins, all on M9. The chip grid joins them from
-the bump layer above, because the block's own M9 is closed to chip routing.
-The pins are listed below.
-
-=========  ======  ======================================================  ===============================
-Pin        Type    Shapes in the abstract                                  Chip connection
-=========  ======  ======================================================  ===============================
-VDD        power   19 M9 straps, 4.0 um wide at 12.5 um pitch              core bumps
-VSS        ground  18 M9 straps, 4.0 um wide at 12.5 um pitch              core bumps and the PLL's bump
-VDD_PLL    power   2 M9 straps, 1.6 x 21.6 um, at x = 9.088 and 33.088 um  two dedicated bumps only
-=========  ======  ======================================================  ===============================
-
-The grid under the pins is built from the straps below. M9, M7 and M5 run
-vertically, M8 and M6 horizontally. Over the PLL and its halo, M8 and M9 carry only
-``VDD_PLL`` and ``VSS``, so the core straps of those layers stop short of
-it.
-
-==============  =====  =============================  ========  ========  ==================================================
-Net             Layer  Straps                         Width     Pitch     Place
-==============  =====  =============================  ========  ========  ==================================================
-VDD             M9     19                             4.0 um    12.5 um   x = 2.338 um + n x 12.5 um, the 4 west of
-                                                                          x = 40 um start at y = 37.088 um
-VSS             M9     18                             4.0 um    12.5 um   x = 8.588 um + n x 12.5 um, the 4 west of
-                                                                          x = 47 um start at y = 37.088 um
-VSS             M9     1, PLL ground                  16.0 um   n/a       x = 13.088 to 29.088 um, y = 7.764 to 29.364 um
-VDD_PLL         M9     2                              1.6 um    24 um     x = 9.088 and 33.088 um, y = 2.804 to 24.404 um
-VDD, VSS        M8     16 and 15                      2.0 um    12.5 um   the 3 of each net over the PLL start east of it
-VDD, VSS        M7     each net                       0.544 um  5.4 um    whole core
-VDD, VSS        M6     each net                       0.288 um  2.7 um    whole core
-VDD, VSS        M5     each net                       0.120 um  1.35 um   whole core, 2.7 um over the SRAM macros
-VDD, VSS        M1/M2  cell rails                     0.018 um  0.54 um   every row
-==============  =====  =============================  ========  ========  ==================================================
-
-The PLL's ground comes up from its M8 pin to the 16 um M9 strap at the PLL
-centre, which lands a VSS bump of its own. A 4 um M9 bridge joins that strap
-to the core VSS strap on the same centreline (x = 21.088 um). The two
-``VDD_PLL`` straps stand 12 um either side of it, and each lands one bump.
-
-``VDD_PLL`` must be connected only to its two bumps. It must never be joined
-to the chip's VDD grid. It is at core voltage and carries the PLL's 4 mW (an
-estimate from the project's PLL view). Each of the eight copies needs its
-own pair of ``VDD_PLL`` bumps and its own PLL ground bump.
-
-The static drop of section 10 was computed with 16 um bumps at the sites
-below. The chip's bumps should stand on the same sites or closer together.
-
-=========  =====  =====================================================================
-Net        Bumps  Sites
-=========  =====  =====================================================================
-VDD        19     x = 14.838 + 50 m, y = 30.080 + 50 n um, except (14.838, 30.080)
-VSS        15     x = 8.588 + 50 m, y = 55.080 + 50 n um
-VSS        1      PLL ground, (21.088, 34.390) um
-VDD_PLL    2      (9.088, 13.604) and (33.088, 13.604) um
-=========  =====  =====================================================================
-
-5 PLL
-=====
-
-The PLL is the black box ``channel_pll``, instance ``u_pll``, 40 x 30 um,
-placed in R0 at (1.088, 1.088) um. Its pins are internal to the block and
-are listed below.
-
-=============  =========  ================================================
-Pin            Direction  Connection in the block
-=============  =========  ================================================
-ref_clk        input      ``pll_ref_clk`` port buffer, 144 MHz line reference
-clk_out        output     core clock multiplexers, root of the core tree
-lock           output     asynchronous, synchronized into every domain
-enable         input      PLL controller, timed to ``ref_clk``
-fb_div[5:0]    input      PLL controller, 8 after reset
-bw_sel[1:0]    input      PLL controller
-VDD_PLL        supply     ``VDD_PLL`` pin of the block
-VSS            ground     PLL ground strap and block VSS
-=============  =========  ================================================
-
-A placement blockage keeps a 5 um halo around the PLL free of cells, and
-routing obstructions keep M1 to M5 free of signal wires over the PLL and its
-halo (1.088 to 46.088 um by 1.088 to 36.088 um). Since the abstract closes
-the whole block, the chip needs no keep-out of its own for the PLL.
-
-The chip must bring each channel's line reference to the ``pll_ref_clk`` pin
-of its own copy. The project's PLL views rest on the data-sheet figures
-below.
-
-==============================  ==========================================  ===========
-Figure                          Value                                       Status
-==============================  ==========================================  ===========
-outline                         40 x 30 um                                  estimate
-supply                          4 mW on ``VDD_PLL``                         estimate
-``clk_out`` before first lock   held low from enable until the first lock   assumption
-output frequency                fb_div times the reference, 1.152 GHz at 8  data sheet
-pin places and layers           signal pins on M6 and M7, supply on M8      estimate
-==============================  ==========================================  ===========
-
-The block relies on ``clk_out`` staying low until the first lock, because
-the core and control clocks and every forwarded clock come from it. This is
-an assumption until the analog team confirms it. If ``clk_out`` can glitch
-before lock, the neighbours see the same glitches on ``trap_in_clk``,
-``trap_out_clk`` and ``axi_clk``.
-
-6 Clocks
-========
-
-The block is the clock source of its channel. It forwards three clocks, and
-each is a generated clock on its output port in every mode. They are listed
-below.
-
-==============  ====================  =======================  ==================  ====================
-Port            Functional            Bypass                   Shift               Neighbour
-==============  ====================  =======================  ==================  ====================
-trap_in_clk     core_clk, 1.152 GHz   pll_ref_clk, 144 MHz     scan_clk            fracture front end
-trap_out_clk    core_clk, 1.152 GHz   pll_ref_clk, 144 MHz     scan_clk            rasterizer
-axi_clk         ctrl_clk, 576 MHz     pll_ref_clk / 2, 72 MHz  scan_clk            register bridge
-==============  ====================  =======================  ==================  ====================
-
-The port budgets (350 ps outside on the trapezoid ports and 870 ps on
-AXI4-Lite, each way) count from the mean clock arrival at the block's
-registers, not from the forwarded clock pin. The neighbour sees its clock at
-the port, so it must add the port's offset from the mean to its own timing.
-A positive offset means that the port's edge comes later than the edge the
-budgets count from. The arrivals were measured on the final layout in the
-functional mode with extracted parasitics, one corner a session, taking each
-latency midway between its early and late value. They are given below.
-
-==============  ===========  ===============  ==================  ===========  ===============  ==================  ===========
-Port            Tree         Port at SS (ps)  Tree mean SS (ps)   Offset SS    Port at FF (ps)  Tree mean FF (ps)   Offset FF
-==============  ===========  ===============  ==================  ===========  ===============  ==================  ===========
-trap_in_clk     core_clk     338.2            293.9               +44.4        223.4            197.1               +26.3
-trap_out_clk    core_clk     313.1            293.9               +19.3        210.9            197.1               +13.8
-axi_clk         ctrl_clk     467.0            443.0               +24.0        300.0            286.1               +13.9
-==============  ===========  ===============  ==================  ===========  ===============  ==================  ===========
-
-The core tree reaches its 15,959 registers between 261.9 and 322.0 ps at
-SS (177.5 to 214.8 ps at FF), and the control tree reaches its 98 registers
-within 1 ps. All three forwarded clocks come later than the mean, so every
-offset is positive. These figures are estimates.
-
-7 Timing model
-==============
-
-The Liberty models are written to relate the trapezoid ports to
-``pll_ref_clk``, the only functional clock input of the block. They treat
-the PLL as having zero phase from that pin, because the PLL view has no arc
-from ``ref_clk`` to ``clk_out``. The chip must therefore time the block with
-a clock of the core period (868 ps) on ``pll_ref_clk``, and with propagated
-clocks, because with ideal clocks the timer takes the block's tree delay off
-every arc. The forwarded clocks are meant to appear as combinational arcs
-from ``pll_ref_clk``.
-
-The models hold no arc for the AXI4-Lite ports or ``axi_clk``, because the
-control clock starts at a divider inside the block. The AXI4-Lite interface
-must be timed from the budgets in section 6 and the functional constraints.
-The models also leave out the exceptions given with ``-through`` or ``-to``,
-so they can be tighter than the block. They include the 5% OCV derates of
-the constraints and the 10% derate on the SRAM macros.
-
-The case value on ``pll_bypass`` in the functional constraints cuts the
-reference clock at the bypass multiplexer, and the model then finds no clock
-port for the core registers. The model session therefore releases that case
-value after reading the constraints. The arcs then run through the
-``pll_ref_clk`` port buffer and the bypass input of the multiplexer, which
-stands in for the PLL path at zero phase, as above.
-
-The abstract and the SS model of the final layout were read back at a test
-top that instantiates one block, with ``read_lef``, ``read_liberty`` and
-``link_design``. The abstract gave the outline of section 3 and the supply
-pins of section 4. Each model holds 296 setup checks, 293 hold checks and
-584 clock-to-output arcs, all on ``pll_ref_clk``, and every trapezoid port
-checked at the test top had a timed path. The models hold no arc from
-``pll_ref_clk`` to the forwarded clocks.
-
-8 Resets and mode pins
-======================
-
-The three resets are asynchronous and active low, and each is synchronized
-inside the block by three flip-flops on the clock of its domain. Every reset
-must stay asserted for at least 8 reference cycles (55.6 ns) while the clock
-of its domain runs. The reset and mode pins are listed below.
-
-============  =====  ====================================================================
-Pin           Edge   Use at the chip
-============  =====  ====================================================================
-ref_rst_n     south  reference domain reset, also holds core and control until lock
-ctrl_rst_n    south  control domain reset, stops ``axi_clk`` low while asserted
-core_rst_n    south  core domain reset
-pll_bypass    west   static, 1 runs the core tree on ``pll_ref_clk``, change only in reset
-scan_mode     south  static, 1 puts ``scan_clk`` on every register, change only in reset
-scan_en       south  scan shift enable, timed to ``scan_clk``
-============  =====  ====================================================================
-
-The neighbours on the forwarded clocks must be idle while ``pll_bypass`` or
-``scan_mode`` changes, because the forwarded clocks switch with the tree.
-
-9 Eight placements
-==================
-
-Each copy is the clock source of its own channel, with its own PLL locked to
-its sensor's line reference. The copies share no clock and are asynchronous
-to each other, so no path between copies is timed. Every copy needs the
-following from the chip:
-
-* its own line reference on its ``pll_ref_clk`` pin, on the west edge beside
-  the PLL;
-* its own pair of ``VDD_PLL`` bumps, landing on its two M9 straps and joined
-  to nothing else;
-* its own PLL ground bump on the 16 um VSS strap over the PLL;
-* core VDD and VSS bumps on its M9 straps;
-* its front end on the west edge, its rasterizer on the east edge and its
-  register bridge on the south edge, each clocked by the forwarded clock of
-  that copy;
-* its own reset, bypass and scan pins.
-
-The GDS has no layout for the SRAM macros or the PLL, which the chip merges
-from their own libraries.
-
-10 Figures and their sources
+4 Outline, pins and keep-out
 ============================
 
-Every figure of this note is listed below with the run that gave it. Run 08
-is the whole sign-off run on the final layout, and it passed all 28 checks
-that apply to the block. Timing is given per mode with setup at each corner
-and hold at its worst corner. Figures that rest on the abstract SRAM models
-or on the project's own PLL views are marked as estimates.
+The block is a frozen rectangle of 232.956 x 194.130 um with its origin at
+the southwest corner. The abstract closes M1 to M8 and the six threshold
+implant layers with one obstruction each over the whole outline, so the chip
+places and routes nothing across a copy below M9. M9 is left open, because
+the block holds nothing but supply metal there and every M9 shape of each
+supply net is part of that net's pin, which the writer checks.
 
-=====================================  =====================================  =========================  ==========
-Figure                                 Value                                  Source                     Status
-=====================================  =====================================  =========================  ==========
-outline                                232.956 x 194.130 um                   run 07, frozen since       final
-PLL place and halo                     (1.088, 1.088) um, 5 um                run 08, final DEF          final
-supply straps                          section 4                              run 08, final DEF          final
-PLL supply                             4 mW                                   project's PLL view         estimate
-``clk_out`` low until first lock       held low                               project's PLL view         assumption
-setup slack, func, SS / TT / FF        +20.6 / +170.9 / +231.1 ps             run 08 sign-off            estimate
-setup slack, bypass, SS / TT / FF      +762.8 / +798.9 / +819.2 ps            run 08 sign-off            estimate
-setup slack, shift, SS / TT / FF       +3,454.4 / +3,640.3 / +3,744.8 ps      run 08 sign-off            estimate
-hold slack, every mode, worst (FF)     +9.7 ps                                run 08 sign-off            estimate
-static IR drop, VDD                    1.17 % (7.34 mV)                       run 08 sign-off            estimate
-static IR drop, VSS                    1.24 % (7.82 mV)                       run 08 sign-off            estimate
-static IR drop, ``VDD_PLL``            1.21 % (7.63 mV), at the PLL           run 08 sign-off            estimate
-power, workload, func, SS              148.8 mW, 114.0 mW of it in macros     run 08 sign-off            estimate
-router violations, judged DRC markers  0, 0                                   run 08 sign-off            final
-forwarded clock offsets                section 6                              run 08, clock reports      estimate
-core tree mean, SS / FF                293.9 / 197.1 ps                       run 08, clock reports      estimate
-control tree mean, SS / FF             443.0 / 286.1 ps                       run 08, clock reports      estimate
-=====================================  =====================================  =========================  ==========
+Signal pins stand on M4 (west and east) and M5 (south) inside the closed
+layers at the outline, and are entered from outside. Every port is buffered
+beside its pin. The pins are listed below (run 12 abstract of the run 08
+layout, in um from the block origin).
 
-The hold slack is the same in the three modes (+27.6 ps at SS, +17.2 ps at
-TT), because the worst hold paths do not depend on the mode. Every drop is
-taken against the 2% limit of the specification.
+=======================================  =====  =====  ====  ==========================
+Ports                                    Edge   Layer  Pins  Place
+=======================================  =====  =====  ====  ==========================
+``trap_in0_*``                           west   M4     130   y = 135.8 to 177.8
+``trap_in_clk``                          west   M4     1     y = 96.1
+``trap_in1_*``                           west   M4     130   y = 68.5 to 95.1
+``pll_ref_clk``, ``pll_bypass``          west   M4     2     y = 37.3 and 37.2
+``trap_out0_*``                          east   M4     130   y = 99.1 to 192.1
+``trap_out_clk``                         east   M4     1     y = 96.8
+``trap_out1_*``                          east   M4     130   y = 2.0 to 95.1
+``axi_*``, ``axi_clk``, ``*_rst_n``      south  M5     110   x = 48.1 to 140.5
+``scan_*``                               south  M5     67    x = 140.6 to 230.9
+=======================================  =====  =====  ====  ==========================
 
-11 Open items
-=============
+The block was timed with every input driven by ``BUFx2_ASAP7_75t_R`` and
+every output loaded with 4 fF. The models take the chip's own drivers. The
+PLL and its keep-out inside the block are given below.
 
-The following was not run or not checked:
+==============================  ===================================================
+Item                            Run 08 layout (um)
+==============================  ===================================================
+``u_pll``, R0                   origin (1.088, 1.088), 40 x 30
+placement, M1 to M5 keep-out    (0, 0) to (46.088, 36.088)
+M8 and M9 over PLL and halo     ``VDD_PLL`` and ``VSS`` only
+==============================  ===================================================
 
-* Run 08 wrote its figures to the run record without comparing them with an
-  earlier record, so the block is signed off but not yet released.
-* The kit has no antenna rules, so antenna was not checked, and the
-  abstract carries no antenna figures for its pins.
-* The DRC deck ran on 96 of the die's 480 windows. Its 184,185 markers in
-  the 15 rules that the kit's own cells also break were not judged.
-* The kit has no LVS deck. The GDS metal was traced to the cell pins and no
-  device was extracted. The SRAM macros and the PLL were taken as their LEF
-  pins.
-* The IR drop is static, from ideal supplies at the bump sites of
-  section 4. Dynamic drop was not run. The power leaves out glitches,
-  because its activity comes from a simulation without cell delays.
-* The timing models were read back at a test top with simple port
-  delays only, not checked against a flat timing run of the block.
-* The mode SDC copies were read back on the final layout at SS. The bypass
-  and shift copies gave worst slacks (setup +760.3 and +3,447.0 ps, hold
-  +28.0 ps) within 8 ps of run 08. The functional copy was not read back
-  after the budget count was corrected to leave out the layout flow's own
-  scan-enable branch.
-* The abstract's VSS pin holds the 18 core straps only. The 16 um PLL
-  ground strap lies under the M9 obstruction, so its bump at (21.088,
-  34.390) um meets a pin only where it overlaps the core VSS strap at
-  x = 21.088 um above y = 37.088 um.
-* The abstract was not placed or routed against at a chip level, and eight
-  copies were not placed together.
-* The SPEF files were not compared with the sign-off run's extraction.
-* The GDS was not checked by DRC or LVS as a part of the chip, and the
-  ``VDD_PLL`` connection to its bumps was not checked at the chip level.
+The keep-out lies inside the whole-outline obstructions, so the chip needs
+none of its own below M9. On the layer above M9, run 12 kept every other net
+3 um from the ``VDD_PLL`` bumps.
+
+5 Supplies and bumps
+====================
+
+The three supply pins are on M9, and the chip joins them from the bump layer
+above. They are listed below (run 12 abstract).
+
+=========  ======  ================================================================  ===================
+Pin        Type    Shapes on M9 (um)                                                 Chip connection
+=========  ======  ================================================================  ===================
+VDD        power   19 straps 4.0 wide at 12.5 pitch, centres at x = 2.338 + 12.5 n,  core bumps
+                   the 4 west of x = 42 starting at y = 37.088
+VSS        ground  18 straps 4.0 wide at 12.5 pitch, centres at x = 8.588 + 12.5 n,  core bumps
+                   the 4 west of x = 48 starting at y = 37.088
+VSS        ground  PLL ground strap 16.0 x 21.6 at x = 13.088 to 29.088, y = 7.764     one bump of its own
+                   to 29.364, bridged at 4.0 wide to the core strap at x = 21.088
+VDD_PLL    power   2 straps 1.6 x 21.6, centres at x = 9.088 and 33.088, y = 2.804     two bumps of its own
+                   to 24.404
+=========  ======  ================================================================  ===================
+
+The PLL ground strap is a second port of the VSS pin. ``VDD_PLL`` is at core
+voltage and must be connected to its own two bumps and nothing else, never to
+the chip's VDD grid, and each copy needs its own PLL ground bump.
+
+The isolation of ``VDD_PLL`` was checked as follows.
+
+================================  ====================================================  ====
+Check                             Result                                                Run
+================================  ====================================================  ====
+sign-off LVS                      0 shorts, 0 of 72,512 nets open                       08
+sign-off supply grid              ``VDD_PLL`` fed, 0 pins or shapes cut off             08
+``scripts/vddpll_isolation.tcl``  ``VDD_PLL`` on ``u_pll/VDD_PLL`` alone, 2 bump pins    08
+                                  on its straps, 14 shapes (8 on M9, 6 on M8) inside
+                                  the PLL halo, 0 shapes of other nets touching it
+test top isolation check          8 of 8 copies with ``VDD_PLL`` on its own two bumps   12
+================================  ====================================================  ====
+
+The kit has no LVS deck, so LVS traced the metal to the pins of the cells
+and of the SRAM and PLL abstracts, and the isolation inside the PLL rests on
+its view.
+
+``make bump-sites`` (``scripts/checks_power.mk``) writes bump sites with
+``scripts/bump_sites.py`` from the routed DEF for the ``[power]`` sources of
+the sign-off configuration. The static drop of section 9 was computed with
+16 um bumps at the sites below, each fed as 5 points along the M9 strap under
+it, and the chip's bumps should stand on the same sites or closer together.
+
+=========  =====  =====================================================================
+Net        Bumps  Sites (um), run 08 layout
+=========  =====  =====================================================================
+VDD        19     x = 14.838 + 50 m, y = 30.080 + 50 n, except (14.838, 30.080)
+VSS        15     x = 8.588 + 50 m, y = 55.080 + 50 n
+VSS        1      PLL ground, (21.088, 34.390)
+VDD_PLL    2      (9.088, 13.604) and (33.088, 13.604)
+=========  =====  =====================================================================
+
+6 PLL, resets and modes
+=======================
+
+The PLL's views are the project's own, from the analog team's data sheet
+(kanpur-sst specification, section 11), so every PLL figure is an estimate.
+The block relies on ``clk_out`` staying low until the first lock, which the
+analog team has yet to confirm. The three timed modes are set by static pins
+as below.
+
+======  ==========  =========  =======  ============================  ===========================
+Mode    pll_bypass  scan_mode  scan_en  Core tree and trap clocks     Control tree and ``axi_clk``
+======  ==========  =========  =======  ============================  ===========================
+func    0           0          0        PLL, 1.152 GHz                core / 2, 576 MHz
+bypass  1           0          0        ``pll_ref_clk``, 144 MHz      ``pll_ref_clk`` / 2, 72 MHz
+shift   any         1          1        ``scan_clk``, 100 MHz         ``scan_clk``, 100 MHz
+======  ==========  =========  =======  ============================  ===========================
+
+Capture is timed in shift, and the 32 scan chains take 4.0 ns outside each
+way. ``pll_bypass`` may change only while ``core_rst_n`` and ``ctrl_rst_n``
+are asserted, ``scan_mode`` only while all three resets are, and the
+neighbours must then be idle, because the forwarded clocks switch too.
+
+The resets are asynchronous and active low, and each is synchronized by
+three flip-flops on the clock of its domain. Every reset must stay asserted
+for at least 8 reference cycles (55.6 ns) while the clock of its domain runs.
+The start-up order is as follows (kanpur-sst specification, sections 10.2
+and 10.3).
+
+1. Power up with all three resets asserted, ``pll_bypass`` and ``scan_mode``
+   at 0 and the line reference running on ``pll_ref_clk``.
+2. Release ``ref_rst_n``. The PLL leaves reset with fb_div 8, bw_sel 0 and
+   enable 1 and locks without software.
+3. Release ``core_rst_n`` and ``ctrl_rst_n`` once ``trap_in_clk`` and
+   ``trap_out_clk``, which start at the first lock, have run 64 edges. The
+   core and control domains stay in reset until the synchronized lock is
+   seen, and the neighbours ignore every output until then.
+
+A later loss of lock resets nothing and sets the sticky lock-lost bit. The
+PLL registers are summarized below (kanpur-sst interface, section 5.2).
+
+==========  ======  ===========================================================================
+Register    Offset  Fields (bits, reset value)
+==========  ======  ===========================================================================
+STATUS      0x004   lock (0), lock_lost (1, cleared by writing 1), bypass (2), busy (3)
+PLL_CONFIG  0x008   fb_div (5:0, 8, from 1 to 8), bw_sel (9:8, 0), enable (16, 1)
+==========  ======  ===========================================================================
+
+PLL settings change only in bypass, where the PLL clocks nothing. A
+PLL_CONFIG write outside bypass, while busy or with fb_div outside 1 to 8
+returns SLVERR. To enter bypass the chip asserts ``core_rst_n`` and
+``ctrl_rst_n``, sets ``pll_bypass`` and releases them. Software then writes
+PLL_CONFIG and waits for busy low and STATUS lock. Bypass is left in the five
+steps of the kanpur-sst specification, section 10.3, and the block then stays
+in reset until the PLL has locked with the new settings.
+
+7 Forwarded clocks
+==================
+
+The block forwards ``trap_in_clk`` (west) and ``trap_out_clk`` (east) from
+the core tree and ``axi_clk`` (south) from the control tree, as generated
+clocks on their ports at the rates of section 6. The port budgets (350 ps
+outside on the trapezoid ports and 870 ps on AXI4-Lite, each way) count from
+the budget register of each tree, whose arrival lies nearest the tree's mean
+(chosen at SS), not from the forwarded clock pin. The tree means and the
+offsets of the forwarded clocks from them are given below in ps (run 11
+clock reports, an estimate), each latency midway between early and late.
+
+========================  =======  =======  =========  =========  ========  ========
+Figure                    func SS  func FF  bypass SS  bypass FF  shift SS  shift FF
+========================  =======  =======  =========  =========  ========  ========
+core tree mean            292.4    196.8    329.1      218.5      480.1     278.0
+control tree mean         439.8    285.0    476.9      307.0      480.1     278.0
+``trap_in_clk`` offset    +44.1    +26.0    +44.5      +26.3      +46.1     +27.3
+``trap_out_clk`` offset   +20.0    +14.5    +20.4      +14.8      +21.9     +15.8
+``axi_clk`` offset        +24.1    +14.0    +24.1      +14.0      -234.7    -149.7
+========================  =======  =======  =========  =========  ========  ========
+
+A positive offset means that the port's edge comes later than the edge that
+the budgets count from, so a neighbour timed from the budgets rather than the
+models adds the offset of its port. In shift both trees are the scan tree.
+
+8 Timing models
+===============
+
+Each of the nine models was written in its own session from the mode's
+constraints without ``set_driving_cell``, on the sign-off extraction, with
+every port arc related to ``pll_ref_clk`` (``scan_clk`` in shift). The
+functional session gives the PLL view a zero-delay arc from ``ref_clk`` to
+``clk_out`` and generates the core clock from ``pll_ref_clk`` with
+``-multiply_by 8``, the PLL's multiplication at fb_div 8. That phase is an
+assumption, so every arc through the PLL is an estimate.
+
+The chip creates the clock that reaches each copy's ``pll_ref_clk`` at its
+own 144 MHz (6.944 ns), sources ``views/kanpur_sst_chip.sdc`` and calls it
+once per copy, as below.
+
+::
+
+  source kanpur_sst_chip.sdc
+  create_clock -name line_reference_0 -period 6944 [get_ports line_reference_0]
+  kanpur_sst_clocks u_channel_0 func line_reference_0
+
+The template generates the core and control clocks on the copy's
+``pll_ref_clk`` pin with the ratios of the mode (x8 and x4 in func, the PLL's
+multiplication and the divider), each forwarded clock on its own pin, propagated clocks, 26 ps setup and 8 ps hold uncertainty and 5% cell
+derates on the copy. The model's delay arcs are nominal, while its checks
+already hold the block's derates (5% on cells and nets, 10% on the SRAM
+macros). The false paths keep the trapezoid ports on the core tree and the
+AXI4-Lite ports on the control tree.
+
+The model writer relates every trapezoid and AXI4-Lite port and both
+trapezoid clocks to the reference. It cannot follow a clock through the
+control divider, so ``flow/write_model_arcs.py`` builds the ``axi_clk`` arc
+from nominal arrivals measured in the same session at 6 slews and 7 loads,
+marked as an estimate in the Liberty text, and refuses a writer's clock arc
+more than 2 ps from the measured arrivals. Each model has 260 trapezoid
+checks and as many output arcs, 38 AXI4-Lite checks and 41 output arcs, and
+none for the 27 AXI4-Lite inputs that the block never reads. The arcs of
+each SS model, which the TT and FF models share, are counted below (run 11).
+
+============================  =======  ===========  ===============  ================================
+Model                         Written  Measured     Writer's clock   Reference and clock ratios
+                                                    arcs, worst gap
+============================  =======  ===========  ===============  ================================
+``kanpur_sst_ss.lib``         1,337    2, axi_clk   0.72 ps          pll_ref_clk, core x8, control x4
+``kanpur_sst_bypass_ss.lib``  1,337    2, axi_clk   0.55 ps          pll_ref_clk, core /1, control /2
+``kanpur_sst_shift_ss.lib``   1,343    none         0.73 ps          scan_clk, every tree /1
+============================  =======  ===========  ===============  ================================
+
+The models are safe but pessimistic on outputs. The block credits the clock
+path that an output's launching register shares with the budget register,
+which no top can credit across two arcs of a model. In func the inputs also
+lose the spread of the ``pll_ref_clk`` port buffer. The credit that the test
+top lost against the block is given below in ps (run 11, an estimate).
+
+============================  =======  =======  =========  =========  ========  ========
+Pin                           func SS  func FF  bypass SS  bypass FF  shift SS  shift FF
+============================  =======  =======  =========  =========  ========  ========
+inputs, both pins             3.2      1.9      0.0        0.0        0.0       0.0
+``trap_out0_data[0]``         28.9     15.1     23.4       15.0       50.4      26.2
+``axi_rdata[0]``              69.6     43.2     69.7       43.1       24.9      11.4
+============================  =======  =======  =========  =========  ========  ========
+
+The test top of run 11 holds eight model copies, with neighbour registers on
+the forwarded clocks at ``trap_in0_data[0]``, ``trap_out0_data[0]``,
+``axi_wdata[0]`` and ``axi_rdata[0]``, 4 fF on every net that a copy drives
+and no wires. All eight copies gave the same slack and every check met. The
+slack differed from the block's by the credit above and a rest that the
+comparison allows up to 3 ps. The least slack at the top and the largest rest
+are given below in ps (run 11, an estimate).
+
+======  ======  =============================  ============================  ============
+Mode    Corner  Least setup slack              Least hold slack              Largest rest
+======  ======  =============================  ============================  ============
+func    SS      389.0, ``trap_in0_data[0]``    68.1, ``trap_out0_data[0]``   1.2
+func    FF      623.2, ``trap_in0_data[0]``    13.8, ``trap_out0_data[0]``   1.1
+bypass  SS      6,464.9, ``trap_in0_data[0]``  68.0, ``trap_out0_data[0]``   1.2
+bypass  FF      6,699.3, ``trap_in0_data[0]``  13.9, ``trap_out0_data[0]``   1.1
+shift   SS      9,274.6, ``axi_rdata[0]``      41.0, ``trap_out0_data[0]``   1.4
+shift   FF      9,656.1, ``axi_rdata[0]``      2.7, ``trap_out0_data[0]``    0.9
+======  ======  =============================  ============================  ============
+
+In shift at FF most of the block's hold margin into the rasterizer is lost
+credit. Timed in func at SS as flat netlists with their extraction, the eight
+copies credit the shared clock path and read better than the models by the
+amounts below in ps (run 11, an estimate).
+
+======================  =====  =====
+Pin                     Setup  Hold
+======================  =====  =====
+``trap_in0_data[0]``    30.5   29.2
+``trap_out0_data[0]``   25.9   22.8
+``axi_wdata[0]``        70.2   69.3
+``axi_rdata[0]``        73.1   68.2
+======================  =====  =====
+
+9 Power and static drop
+=======================
+
+The sign-off power check ran the workload test on the final netlist in func
+at SS. The sign-off tool adds the ``macro_mw`` of the locked limits to each
+macro instance on top of its Liberty power, and computes the static drop at
+that same power. The power of run 08 splits as below (an estimate).
+
+======================  =====  ============  ====================  ==========
+Consumer                Count  Liberty (mW)  macro_mw added (mW)   Total (mW)
+======================  =====  ============  ====================  ==========
+``fakeram_256x64``      16     51.8          24.0, 1.5 each        75.8
+``fakeregfile_128x64``  4      25.4          4.8, 1.2 each         30.2
+``channel_pll``         1      4.0           4.0                   8.0
+all macros              21     81.2          32.8                  114.0
+standard cells          n/a    34.8          none                  34.8
+whole block             n/a    116.0         32.8                  148.8
+======================  =====  ============  ====================  ==========
+
+The power and the drop check thus used the same macro power. The SRAM
+Liberty views are the abstract models, and the project's PLL view already
+states the PLL's supply power as leakage, so the PLL is counted twice. The
+static drop with ideal supplies at the bump sites of section 5, against the
+2% limit of the kanpur-sst specification, section 13, is given below (run 08,
+an estimate).
+
+=========  ======================  ==================  ================================================
+Net        Load                    Drop                Worst place (um)
+=========  ======================  ==================  ================================================
+VDD        all but the PLL         1.17% (7.34 mV)     ``u_lane_input1.u_buffer_high.u_macro`` (16.06, 108.96)
+VSS        the whole block         1.24% (7.82 mV)     ``u_lane_input0.u_buffer_high.u_macro`` (16.06, 175.968)
+VDD_PLL    the PLL                 1.21% (7.63 mV)     ``u_pll`` (21.088, 13.604)
+=========  ======================  ==================  ================================================
+
+10 Status and open items
+========================
+
+The current status of the block stands in the status section of the
+project's README. The sign-off figures are given below, with timing in ps,
+and every timing figure is an estimate.
+
+============================================  ==================================  ===
+Figure                                        Value                               Run
+============================================  ==================================  ===
+whole sign-off run                            SIGNOFF PASS, 28 checks passed      08
+setup slack, func, SS, TT, FF                 +20.6, +170.9, +231.1               08
+setup slack, bypass, SS, TT, FF               +762.8, +798.9, +819.2              08
+setup slack, shift, SS, TT, FF                +3,454.4, +3,640.3, +3,744.8        08
+hold slack, every mode, SS, TT, FF            +27.6, +17.2, +9.7                  08
+router violations and judged DRC markers      0 and 0                             08
+DRC deck windows run                          96 of 480                           08
+worst hold, present constraints, bypass       -339.2 at SS, -240.6 at FF          11
+worst hold, present constraints, shift        -147.2 at SS, -124.0 at FF          11
+============================================  ==================================  ===
+
+The following stays open:
+
+* The clock tree is being rebuilt, with the control divider clocked from the
+  trunk and the control and reference trees padded into the core arrival
+  window. Every figure of runs 08, 11 and 12 will be replaced from it.
+* Two of the project's own clock targets are missed on run 08 and stand on
+  the pending list of the sign-off configuration. The block is signed off but
+  not released, because run 08 compared its figures with no earlier record.
+* After run 08 the test-mode constraints lost their hold exceptions on the
+  synchronizer first stages. The run 08 layout, repaired without those paths,
+  fails hold under them (last two rows), and the bypass and shift views come
+  from them.
+* The kit has no antenna rules. The drop is static, and the power leaves out
+  glitches, because its activity comes from a simulation without delays.
+* The models were not read in another timer and the TT models not at the
+  test top, and the flat copies ran for func at SS only.
