@@ -72,3 +72,28 @@ vddpll_isolation:
 	grep -qE "^(PASS|FAIL) vddpll_isolation" $(LOG_DIR)/vddpll_isolation.log \
 	  || { echo "FAIL vddpll_isolation: no verdict, see $(LOG_DIR)/vddpll_isolation.log"; status=1; }; \
 	exit $$status
+
+# ======================================================================
+# Excerpts for the run records
+# ======================================================================
+
+.PHONY: timing-excerpts
+
+EXCERPT_DEF  ?= $(BUILD_DIR)/final.def
+EXCERPT_SPEF ?= $(SIGNOFF_DIR)/parasitics
+
+# $(call excerpt_run,MODE,CORNER)
+define excerpt_run
+CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DEF=$(EXCERPT_DEF) CHECK_SDC=$(call mode_sdc,$(1)) \
+  CHECK_LIBS="$(call corner_libs,$(2))" CHECK_SPEF=$(EXCERPT_SPEF)/$(if $(filter slow,$(2)),SS,FF).spef \
+  $(call run_check,scripts/timing_excerpts.tcl,$(LOG_DIR)/excerpts_$(1)_$(2).log) || status=1; \
+grep -E "^$(1)/$(2) " $(LOG_DIR)/excerpts_$(1)_$(2).log >> $(REPORT_DIR)/timing_excerpts.txt || status=1; \
+grep -q "^$(1)/$(2) done" $(LOG_DIR)/excerpts_$(1)_$(2).log || { echo "FAIL excerpts $(1)/$(2)"; status=1; };
+endef
+
+timing-excerpts:
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/timing_excerpts.txt
+	@status=0; \
+	$(foreach mode,func bypass shift,$(foreach corner,slow fast,$(call excerpt_run,$(mode),$(corner)))) \
+	cat $(REPORT_DIR)/timing_excerpts.txt; exit $$status
