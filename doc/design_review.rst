@@ -177,3 +177,47 @@ each fix is now part of the specification.
      - The shift constraints leave ``scan_en`` free, so functional and scan
        paths are both timed on ``scan_clk`` at every corner.
      - sign-off timing, shift mode
+
+3 Layout review
+===============
+
+The routed layout of run 08 was reviewed against the clock targets and the
+timing exceptions. The cases below were found, and each fix changed the
+clock structure or the constraints, not a limit or a measuring point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The divider was tapped inside the core arrival window (280 ps at SS),
+       and the control tree added about 190 ps after it, so the control
+       registers read 478.1 ps from ``u_pll/clk_out`` against 420 ps.
+     - high
+     - The divider takes its clock from the first trunk repeater and stands
+       at the centre of the control registers. A buffer chain on the divided
+       clock input centres the control tree in the core window at SS and FF.
+       The divider's clock pin is a through pin of the tree, not a core sink.
+     - clock-tree script, run 10
+   * - L2
+     - In bypass and shift the 28 reference-domain registers sat on a short
+       tree of their own, 290 ps (bypass) and 312 ps (shift) ahead of the
+       core tree of the same clock, against 80 ps of skew.
+     - high
+     - A buffer chain at the reference multiplexer output delays the
+       reference tree to the core arrival, and chains on the scan clock
+       inputs align the three trees in shift (specification, section 14.1).
+     - clock-tree script, run 10
+   * - L3
+     - The bypass and shift constraints cut hold at five synchronizer first
+       stages without a proof or a bench assertion. In scan capture a hold
+       race there makes a good chip capture another value than expected.
+     - medium
+     - The five exceptions are removed, and hold repair and sign-off time
+       those paths in both modes.
+     - sign-off slack (bypass, shift), run 10

@@ -392,7 +392,7 @@ Reference and scan are asynchronous to it and to each other.
 Clock         Source                                          Period (ns)
 ============  ==============================================  ============================
 core_clk      PLL pin ``u_pll/clk_out``                       0.868 (6.944 in bypass)
-ctrl_clk      core clock divided by 2 after the core muxes    1.736 (13.888 in bypass)
+ctrl_clk      core clock divided by 2 at the trunk            1.736 (13.888 in bypass)
 ref_clk       port ``pll_ref_clk``                            6.944
 scan_clk      port ``scan_clk``                               10.0
 ============  ==============================================  ============================
@@ -405,7 +405,8 @@ reference-domain registers in scan mode. The selects change only while the
 affected domains are in reset (section 9), so plain multiplexer cells are
 used.
 
-The control clock comes from a divide-by-2 register on the core clock. Its
+The control clock comes from a divide-by-2 register on the core clock,
+clocked from the first repeater of the core trunk (section 14.1). Its
 synchronous reset is ``ctrl_rst_n`` synchronized on the core clock, so every
 high phase of ``ctrl_clk`` lasts exactly one core period and ``axi_clk`` never
 carries a runt pulse (section 10). The same core-side copy also asserts the
@@ -451,13 +452,10 @@ differently to the core tree than in functional mode.
 In bypass and shift the reference-domain registers share one clock with the
 core and control trees, but the PLL request and acknowledge, the lock-lost
 flag and the PLL-ready flag still enter three-stage synchronizers, because in
-functional mode these signals are asynchronous. Those first stages carry no
-hold check in bypass and shift, and this exception is safe for the following
-reason. A hold failure there can only make a first stage take the new value
-one edge early, or go metastable, which the synchronizer resolves as for any
-asynchronous input. The four-phase handshake waits for each level, and the two
-flags are levels that hold for many cycles, so capture one edge early or late
-changes no outcome. The setup check at the mode's period stays as the bound.
+functional mode these signals are asynchronous. In those two modes the first
+stages are timed for setup and hold like every other path of the clock. The
+three trees are aligned there (section 14.1), so that scan capture at a first
+stage takes the value that a good chip must take.
 
 10 Resets
 =========
@@ -742,6 +740,45 @@ three per input on about 600 SRAM input nets (some 2,000 cells, counted in the
 cell estimate). Advancing the SRAM clock instead would take 57 to 60 ps of the
 80 ps skew at SS. The hold figure rests on the abstract SRAM models and is an
 estimate.
+
+14.1 Control and reference trees
+---------------------------------
+
+The control and reference trees are built short and then delayed into the
+arrival window of the core registers, because the core and control clocks
+are synchronous at 2:1 and every register shares one clock with the core
+tree in bypass and shift. Any offset between two trees comes straight out of
+the setup or hold slack of the paths between them.
+
+The divider register (``SDFHx4``) takes its clock from the first trunk
+repeater, at about 70 ps after ``u_pll/clk_out`` at SS, before the buffers
+that balance the core registers. It stands with its buffer and the control
+multiplexer at the centre of the 99 control registers on the south side, so
+the control tree is two levels deep. Its clock pin is a through pin of the
+tree and is not counted as a sink of the core tree. Chains of SLVT clock
+buffers (``BUFx4``) beside the multiplexers then set the tree arrivals, as
+listed below. The flow sizes each chain from the arrivals at the clock tree
+stage and fixes it against later repair.
+
+==========================  ========================  =================  ==============================================
+Chain                       Place                     Modes              Aim
+==========================  ========================  =================  ==============================================
+control                     divided clock input of    func, bypass       centre of the core register window at SS and
+                            the control multiplexer                      FF together
+reference                   output of the reference   func, bypass,      mean core arrival in bypass
+                            multiplexer               shift
+control scan                scan clock input of the   shift              latest tree mean on the scan clock
+                            control multiplexer
+reference and core scan     scan clock inputs         shift              the same, only where a tree is early
+==========================  ========================  =================  ==============================================
+
+The reference chain also delays the reference-domain registers in functional
+mode, by about 300 ps against the PLL's reference pin. These registers launch
+the PLL settings (``enable``, ``fb_div``, ``bw_sel``), which the PLL samples
+on its reference pin, so the delay is taken from the setup slack of a 6.944 ns
+path and adds to its hold slack. The lock input is asynchronous and enters
+synchronizers. The figures of the final layout are given in the run record of
+the sign-off run and in the README.
 
 15 Scan
 =======
