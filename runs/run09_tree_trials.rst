@@ -2,9 +2,9 @@
 .. run09_tree_trials.rst : control and reference tree trials
 .. ----------------------------------------------------------------------
 
-================================================
+=================================================
 Run 09: control and reference trees, three trials
-================================================
+=================================================
 
 Run 08 missed two clock-tree targets. The divider was tapped late in the core
 window (280 ps at SS), and the control tree added about 190 ps after it, so

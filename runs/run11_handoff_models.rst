@@ -189,3 +189,17 @@ on arrivals moved by 5 ps (4.9 ps from the writer's arc).
   test top. The flat view ran for func at SS only.
 * The test top has no wires, so the chip's own clock and data wires are not
   in these figures. The PLL phase is an assumption of the models.
+
+Rebuilt from run 10
+===================
+
+The models, clock reports and test top were rebuilt unchanged from the run 10
+layout with ``make handoff`` and ``make chip-top``. Every neighbour check of
+the test top met in every mode at SS and FF and agreed with the block's run
+within the clock-path credit, and the comparison printed ``PASS every
+neighbour check meets and agrees``. The smallest top-level slack is the hold
+of the rasterizer's register on ``trap_out0_data`` at FF in func, +10.6 ps
+(+57.9 ps in the block's own run, 15.0 ps of credit lost). The forwarded
+clocks at SS reach their ports 59.3 ps (``trap_in_clk``), 39.1 ps
+(``trap_out_clk``) and 26.2 ps (``axi_clk``) after the mean arrival of their
+tree's registers, without derates or input drivers.

@@ -129,3 +129,12 @@ The following was not run or not checked:
 * The density rules of M5 and Pad, which the router does not check, antenna
   rules, which the kit lacks, and the drop on the chip grid.
 * A merged GDS of the top, its DRC deck and LVS.
+
+Rebuilt from run 10
+===================
+
+``make chip-top`` wrote the abstract of the run 10 layout and built the same
+top from it. All 14 checks of the top passed again: 5,608 of 5,608 signal
+nets routed with no router violation, every pin reached from outside its
+copy, the PLL ground strap reached in 8 of 8 copies, and ``VDD_PLL`` on its
+own two bumps alone in 8 of 8 copies.

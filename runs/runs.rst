@@ -24,6 +24,12 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 06    new grid, whole sign-off    failed         +38.1     0          -117.4    0         174    24,428     `06`_
 07    flow fixes, whole sign-off  failed         +41.5     0          +7.6      0         0      25,143     `07`_
 08    port buffers, tree roots    passed       +20.6     0          +9.7      0         0      25,199     `08`_
+09    divider on trunk, tree      routed       +15.6     0          +2.1      0         0      24,763     `09`_
+      chains (trial k12)
+10    clean rebuild of 09         passed       +28.4     0          +2.1      0         0      24,763     `10`_
+11    hand-off models, 8 copies   test top     n/a       n/a        n/a       n/a       n/a    n/a        `11`_
+12    abstract at 8-copy top      routed top   n/a       n/a        n/a       0         0      n/a        `12`_
+13    own checks on bad inputs    8 of 8 fail  n/a       n/a        n/a       n/a       n/a    n/a        `13`_
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 
 .. _01: run01_first_synthesis.rst
@@ -33,3 +39,8 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 .. _06: run06_first_signoff.rst
 .. _07: run07_second_signoff.rst
 .. _08: run08_signoff_pass.rst
+.. _09: run09_tree_trials.rst
+.. _10: run10_clean_signoff.rst
+.. _11: run11_handoff_models.rst
+.. _12: run12_eight_copy_top.rst
+.. _13: run13_check_faults.rst

@@ -5,16 +5,16 @@ kanpur_sst,bench_lookup_latency_cycles,5
 kanpur_sst,bench_lookups_per_clock,1
 kanpur_sst,bench_steady_end_ns,1790.2
 kanpur_sst,bench_steady_start_ns,619.3
-kanpur_sst,cell_area_um2,11384.8
+kanpur_sst,cell_area_um2,10949.4
 kanpur_sst,core_area_um2,44305.9
 kanpur_sst,die_area_um2,45223.7
-kanpur_sst,excepted_endpoints,138
-kanpur_sst,exceptions,26
-kanpur_sst,hold_slack_ns,0.009727
+kanpur_sst,excepted_endpoints,128
+kanpur_sst,exceptions,24
+kanpur_sst,hold_slack_ns,0.002063
 kanpur_sst,max_delays_ns,4.868
 kanpur_sst,period_ns,6.944
-kanpur_sst,power_mw,148.768
-kanpur_sst,setup_slack_ns,0.020612
+kanpur_sst,power_mw,145.716
+kanpur_sst,setup_slack_ns,0.028404
 kanpur_sst,synth_cells,51124
 kanpur_sst,timed_endpoints,123727
-kanpur_sst,wire_length_um,676412
+kanpur_sst,wire_length_um,666000
