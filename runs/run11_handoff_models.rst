@@ -198,8 +198,9 @@ layout with ``make handoff`` and ``make chip-top``. Every neighbour check of
 the test top met in every mode at SS and FF and agreed with the block's run
 within the clock-path credit, and the comparison printed ``PASS every
 neighbour check meets and agrees``. The smallest top-level slack is the hold
-of the rasterizer's register on ``trap_out0_data`` at FF in func, +10.6 ps
-(+57.9 ps in the block's own run, 15.0 ps of credit lost). The forwarded
+of the rasterizer's register on ``trap_out0_data`` at FF in shift, +6.0 ps
+(+57.3 ps in the block's own run, 19.5 ps of clock-path credit lost), and
++10.6 ps in func. The forwarded
 clocks at SS reach their ports 59.3 ps (``trap_in_clk``), 39.1 ps
 (``trap_out_clk``) and 26.2 ps (``axi_clk``) after the mean arrival of their
 tree's registers, without derates or input drivers.
