@@ -6,53 +6,77 @@ the current stripe, keeps the pieces that continue into the next stripe in a
 four-way hashed carry table, and rejoins them with their carried crossings in
 the next stripe, so that both sides of every seam use the same snapped
 corners. The block is flat in ASAP7 at 1.152 GHz, with 51,000 cells, 20 SRAM
-macros and the channel PLL as a black box. It is not signed off yet (see
-[Status](#status)).
+macros and the channel PLL as a black box. It is signed off: the clean
+rebuild of run 10 gives SIGNOFF PASS and passes every own check, and
+`signoff/pending` is empty (see [Status](#status)).
 
-![Routed layout](runs/kanpur_sst_layout.png)
+![Routed layout, run 10](runs/kanpur_sst_layout.png)
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures
-and names the run that gave each (records in `runs/`). Every layout figure
-rests on the abstract SRAM models and the project's own PLL views, so each
-is an estimate.
+of run 10, the clean rebuild of commit `d4e3673`, and names the check that
+gave each (records in `runs/`). Every layout figure rests on the abstract
+SRAM models and the project's own PLL views, so each is an estimate.
 
-| Target                                         | Limit                 | Measured                        | Run |
-|------------------------------------------------|-----------------------|---------------------------------|-----|
-| Setup at SS, func, bypass, shift               | slack >= 0            | +20.6 ps (func, 868 ps)         | run 08, sign-off slack |
-| Hold at SS, TT and FF, every mode              | slack >= 0            | +9.7 ps (FF)                    | run 08, sign-off slack |
-| Clock insertion from `u_pll/clk_out`, core     | <= 350 ps             | 347.5 ps (SS), 232.3 ps (FF)    | run 08, clock_tree_check |
-| Clock insertion through the control divider    | <= 420 ps             | 478.1 ps at SS (missed)         | run 08, clock_tree_check |
-| Core clock skew, SRAM clock pins included      | <= 80 ps              | 64.5 ps (SS), 40.7 ps (FF)      | run 08, clock_tree_check |
-| SLVT share of cells                            | <= 25%                | 11.6%                           | run 08, slvt_share |
-| Static IR drop, VDD / VSS / VDD_PLL at SS      | <= 2%                 | 1.17% / 1.24% / 1.21%           | run 08, sign-off ir |
-| VDD_PLL only on its bumps and the PLL pins     | no other connection   | met                             | run 08, vddpll_isolation, LVS |
-| DRC and router markers                         | none beyond stock     | 0 and 0                         | run 08, sign-off drc, routing |
+| Target                                         | Limit                 | Measured (run 10)               | Check |
+|------------------------------------------------|-----------------------|---------------------------------|-------|
+| Setup at SS, func / bypass / shift             | slack >= 0            | +28.4 / +764.1 / +3483.5 ps     | sign-off slack |
+| Hold at SS, TT and FF, every mode              | slack >= 0            | +2.1 ps (FF)                    | sign-off slack |
+| Clock insertion from `u_pll/clk_out`, core     | <= 350 ps             | 342.2 ps (SS), 225.7 ps (FF)    | clock_tree_check |
+| Clock insertion through the control divider    | <= 420 ps             | 297.5 ps (SS), 185.9 ps (FF)    | clock_tree_check |
+| Clock skew, every mode, SRAM clock pins included | <= 80 ps            | 61.4 ps (SS), 46.1 ps (FF)      | clock_tree_check |
+| SLVT share of cells                            | <= 25%                | 10.9%                           | slvt_share |
+| Static IR drop, VDD / VSS / VDD_PLL at SS      | <= 2%                 | 1.16% / 1.24% / 1.21%           | sign-off ir, ir_check |
+| VDD_PLL only on its bumps and the PLL pins     | no other connection   | met                             | vddpll_isolation, sign-off lvs |
+| DRC and router markers                         | none beyond stock     | 0 and 0                         | sign-off drc, routing |
+| Die area, outline frozen at RTL freeze         | <= 45,224 um2         | 45,223.7 um2 (232.956 x 194.130 um) | sign-off goals |
 | Figures accepted per clock                     | >= 2.0                | 2.000                           | bench +test=workload |
 | Lookups per clock                              | >= 1.0                | 1.000                           | bench +test=workload |
 | Border lookup latency                          | <= 8 cycles           | 5                               | bench +test=workload |
 | Starting utilization, aspect                   | 53%, 1.2 : 1          | 53.0% at the floorplan, 1.200   | floorplan, utilization_check |
-| Cells                                          | about 50,000          | 51,124 after synthesis          | run 08, sign-off size |
-| Power on the workload at SS                    | none set              | 148.8 mW (114 mW in macros)     | run 08, sign-off power |
+| Cells                                          | about 50,000          | 51,124 after synthesis          | sign-off size |
+| Power on the workload at SS                    | none set              | 145.7 mW (114.0 mW in macros)   | sign-off power |
 
 ## Status
 
-The whole sign-off run of the final layout (run 08) ends in SIGNOFF PASS,
-with 28 checks passed. The design is still not signed off as a whole,
-because two of the project's own targets are missed and stand in
-`signoff/pending`: the insertion through the control divider (478 ps
-against 420 ps) and the skew of the clock check in bypass and shift, where
-the check takes the reference-domain registers together with the core tree.
-`make handoff` builds the views (GDS, abstract, Liberty models at SS, TT
-and FF, netlist, SPEF and one SDC per mode), and doc/integration.rst gives
-their use. The sign-off command of the machine
-(`signoff`) is the project's sign-off, and only its SIGNOFF PASS counts.
+`make signoff` on a clean clone of commit `d4e3673` (run 10) rebuilt every
+stage to GDS, ran the whole sign-off command, which ended in SIGNOFF PASS
+with 28 checks passed, and ran every own check, which all passed. No target
+is missed and `signoff/pending` holds no row. Run 09 records the clock-tree
+change that closed the control insertion and the test-mode skew of run 08,
+and doc/design_review.rst lists those cases (L1 to L3).
 
-The RTL is frozen at commit `e455388`, and the outline derived from its
-first synthesis at 53% and 1.2:1 is frozen at 232.956 x 194.130 um
+`make handoff` builds the views from the final layout: GDS, an abstract that
+the chip can route to on every signal pin, Liberty models per mode at SS, TT
+and FF, the netlist, the SPEF of the sign-off extraction, one SDC per mode
+and a chip constraint template. `make chip-top` places eight copies at a
+test top from the abstract and models only and checks routing, supplies and
+the timing of every neighbour interface (runs 11 and 12, rebuilt from run
+10). doc/integration.rst is the integration note for the chip team. Each own
+check is seen to fail once on a planted fault (run 13), and the faults are
+planted again by the release run.
+
+The sign-off command of the machine (`signoff`) is the project's sign-off
+and a tool that the project needs, and only its SIGNOFF PASS counts. The
+RTL is frozen at commit `e455388`, and the outline derived from its first
+synthesis at 53% and 1.2:1 is frozen at 232.956 x 194.130 um
 (specification, section 12.1). The tools that run each step are named in
 tools/README.rst.
+
+Known weaknesses are listed here, since no check fails on them.
+
+* The PLL's 4 mW is counted twice in the power and drop figures, once by
+  its own Liberty view and once by the configured macro power, so the
+  VDD_PLL drop is conservative.
+* The worst hold slack at FF is +2.1 ps. The eight-copy test top reads the
+  rasterizer hold on `trap_out0_data` at +6.0 ps in shift at FF, because a
+  chip timer cannot take the shared clock-path credit across model arcs.
+* The CI equivalence step runs with free registers (tools/README.rst,
+  section 3), and one mutant of the carry record's slope bits survives,
+  since no port shows those bits.
+* The change from bypass back to functional mode with written PLL settings
+  is tested in a unit test of the clock block, not by a top-level bench run.
 
 ## Layout of the repository
 
@@ -60,7 +84,7 @@ tools/README.rst.
 |---------------|----------|
 | `rtl/`        | SystemVerilog RTL, one module per file, top `kanpur_sst` |
 | `model/`      | bit-accurate reference model used by the testbench |
-| `tb/`         | self-checking top-level testbench (eleven runs) |
+| `tb/`         | self-checking top-level testbench (twelve runs) |
 | `views/`      | PLL abstract, Liberty views and simulation model; register-file model |
 | `constraints/`| one SDC per mode (func, bypass, shift) and the shared files |
 | `flow/`       | floorplan, grid, scan, placement, clock tree, routing and ECO scripts |
@@ -68,8 +92,8 @@ tools/README.rst.
 | `tools/`      | tool commands, the synthesis script and tool notes (see tools/README.rst) |
 | `signoff/`    | sign-off configuration, locked limits and the pending list |
 | `doc/`        | specification, interface, design review, integration note |
-| `runs/`       | run table and records, layout picture |
-| `tests/`      | test inputs written by the project |
+| `runs/`       | run table and records, layout and clock-tree pictures, sign-off figures |
+| `tests/`      | test inputs and planted faults written by the project |
 
 ## Building
 
@@ -82,7 +106,10 @@ every result and is not committed.
 | `make place`         | synthesis, floorplan, grid, scan insertion and placement |
 | `make finish`        | clock tree, routing, ECO stage and the merged GDS |
 | `make handoff`       | GDS, abstract LEF, Liberty models, netlist, SPEF and SDC of each mode |
-| `make signoff`       | everything from a clean checkout, then the whole sign-off run and the own checks |
+| `make chip-top`      | the eight-copy test top of the hand-off views (outside CI) |
+| `make images`        | the layout and clock-tree pictures in `runs/` |
+| `make timing-excerpts` | the path and clock-offset excerpts of the run records |
+| `make signoff`       | everything from a clean checkout, then the whole sign-off run and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make ci`            | the test command (below) |
 
 ## Test command
