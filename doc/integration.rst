@@ -20,17 +20,22 @@ path between copies is timed.
 
 Each figure names the run that made it. The runs are listed below.
 
-=====  =============================================================  ====================================
+=====  =============================================================  ==============================================
 Run    Made                                                           Record
-=====  =============================================================  ====================================
-08     block layout, sign-off extraction, sign-off run, own checks    Run 08: SIGNOFF PASS
-11     timing models, mode constraints, clock reports, model top      Run 11: timing models for the chip
-12     abstract and netlist views, routed at an eight-copy top        Run 12: abstract at an eight-copy top
-=====  =============================================================  ====================================
+=====  =============================================================  ==============================================
+10     block layout, sign-off extraction, sign-off run, own checks    Run 10: clean rebuild, SIGNOFF PASS, no misses
+11     method of the timing models, mode constraints, clock reports   Run 11: timing models for the chip
+       and model top
+12     method of the abstract and netlist views and their             Run 12: abstract at an eight-copy top
+       eight-copy top
+=====  =============================================================  ==============================================
 
-Runs 11 and 12 read the layout of run 08. Every timing, power and drop figure
-rests on the abstract SRAM models and the project's PLL views, so each is an
-estimate.
+Runs 11 and 12 first read the layout of run 08 and describe how the views and
+the test top are made. Their scripts were rerun unchanged on the run 10
+layout, and every figure of the views, the forwarded clocks and the test top
+in this note comes from that rebuild, named run 10 views below. Every timing,
+power and drop figure rests on the abstract SRAM models and the project's PLL
+views, so each is an estimate.
 
 2 Views
 =======
@@ -38,23 +43,25 @@ estimate.
 ``make handoff`` writes the views into ``handoff/`` in the build folder from
 the final database of the ``finish`` stage with the scripts in ``flow/``, and
 rebuilds a view when that database, the constraints or its script change.
-The views are listed below.
+Every file in ``handoff/`` was written from the run 10 layout, the models
+and clock reports with the method of run 11 and the abstract and netlist with
+that of run 12. The views are listed below.
 
-=====================================  ===============================================  ===============================  ===
+=====================================  ===============================================  ===============================  ========
 File                                   Contents                                         Written by                       Run
-=====================================  ===============================================  ===============================  ===
-kanpur_sst.gds                         merged layout, SRAM macros and PLL left empty    copy of the ``finish`` GDS       08
-kanpur_sst.lef                         abstract with signal and supply pins             write_abstract.tcl and           12
+=====================================  ===============================================  ===============================  ========
+kanpur_sst.gds                         merged layout, SRAM macros and PLL left empty    copy of the ``finish`` GDS       10
+kanpur_sst.lef                         abstract with signal and supply pins             write_abstract.tcl and           10 views
                                                                                         abstract_supply.tcl
-kanpur_sst.v                           netlist of the final database                    write_abstract.tcl               12
-kanpur_sst_ss.spef, _tt, _ff           parasitics, one file per corner                  copy of the sign-off extraction  08
-kanpur_sst_CORNER.lib                  functional models at SS, TT and FF, arc lists    write_timing_model.tcl and       11
+kanpur_sst.v                           netlist of the final database                    write_abstract.tcl               10 views
+kanpur_sst_ss.spef, _tt, _ff           parasitics, one file per corner                  copy of the sign-off extraction  10
+kanpur_sst_CORNER.lib                  functional models at SS, TT and FF, arc lists    write_timing_model.tcl and       10 views
                                        in ``reports/arcs_*.rpt``                        write_model_arcs.py
-kanpur_sst_MODE_CORNER.lib             bypass and shift models at SS, TT and FF         the same                         11
-kanpur_sst_func.sdc, _bypass, _shift   constraints of each mode                         handoff_sdc.tcl                  11
-reports/clocks_*.rpt and .json         clock arrivals and port slack, SS and FF         handoff_clocks.tcl               11
+kanpur_sst_MODE_CORNER.lib             bypass and shift models at SS, TT and FF         the same                         10 views
+kanpur_sst_func.sdc, _bypass, _shift   constraints of each mode                         handoff_sdc.tcl                  10 views
+reports/clocks_*.rpt and .json         clock arrivals and port slack, SS and FF         handoff_clocks.tcl               10 views
 views/kanpur_sst_chip.sdc              chip clocks of one copy (section 8)              written by hand, committed       n/a
-=====================================  ===============================================  ===============================  ===
+=====================================  ===============================================  ===============================  ========
 
 The kit has one set of extraction rules, so the three SPEF files are
 identical. Each mode's SDC is the project's constraints with the sourced files
@@ -65,12 +72,12 @@ routed block with propagated clocks.
 3 Placement of eight copies
 ===========================
 
-Run 12 placed, supplied and routed eight copies of the abstract at a test top
-that read nothing but the technology LEF, the cell LEFs and the abstract. Its
-arrangement is given below.
+The test top of run 12 places, supplies and routes eight copies of the
+abstract and reads nothing but the technology LEF, the cell LEFs and the
+abstract. It was rebuilt on the run 10 abstract, with the arrangement below.
 
 ===============================  ===================================================
-Item                             Run 12
+Item                             Run 10 views
 ===============================  ===================================================
 copies                           two rows of four, ``channel0`` to ``channel7``, west
                                  to east, then south to north
@@ -88,7 +95,7 @@ pins, so the gap between rows serves the south pins of the upper row. The
 checks of the test top ended as follows.
 
 ==========================================  =================================================
-Check                                       Run 12
+Check                                       Run 10 views
 ==========================================  =================================================
 signal nets routed, pins met from outside   5,608 of 5,608 each
 opens, router violations, wires in a copy   0, 0 and 0
@@ -96,7 +103,7 @@ M9 supply shapes reached from above         VDD 152 of 152, VSS 168 of 168, VDD_
 PLL ground reached, VDD_PLL kept apart      8 of 8 copies each
 ==========================================  =================================================
 
-Run 12 did not show mirrored or rotated copies (the abstract carries no
+The test top did not show mirrored or rotated copies (the abstract carries no
 SYMMETRY statement and was placed in R0 only), the congestion of real chip
 channels (the neighbours stood next to the pins), the chip's wires in timing,
 the drop on the chip grid, the density rules of M5 and Pad, or a merged GDS
@@ -114,8 +121,8 @@ supply net is part of that net's pin, which the writer checks.
 
 Signal pins stand on M4 (west and east) and M5 (south) inside the closed
 layers at the outline, and are entered from outside. Every port is buffered
-beside its pin. The pins are listed below (run 12 abstract of the run 08
-layout, in um from the block origin).
+beside its pin. The pins are listed below (abstract of the run 10 views, in
+um from the block origin).
 
 =======================================  =====  =====  ====  ==========================
 Ports                                    Edge   Layer  Pins  Place
@@ -136,7 +143,7 @@ every output loaded with 4 fF. The models take the chip's own drivers. The
 PLL and its keep-out inside the block are given below.
 
 ==============================  ===================================================
-Item                            Run 08 layout (um)
+Item                            Run 10 layout (um)
 ==============================  ===================================================
 ``u_pll``, R0                   origin (1.088, 1.088), 40 x 30
 placement, M1 to M5 keep-out    (0, 0) to (46.088, 36.088)
@@ -144,14 +151,14 @@ M8 and M9 over PLL and halo     ``VDD_PLL`` and ``VSS`` only
 ==============================  ===================================================
 
 The keep-out lies inside the whole-outline obstructions, so the chip needs
-none of its own below M9. On the layer above M9, run 12 kept every other net
-3 um from the ``VDD_PLL`` bumps.
+none of its own below M9. On the layer above M9, the test top kept every
+other net 3 um from the ``VDD_PLL`` bumps.
 
 5 Supplies and bumps
 ====================
 
 The three supply pins are on M9, and the chip joins them from the bump layer
-above. They are listed below (run 12 abstract).
+above. They are listed below (run 10 views).
 
 =========  ======  ================================================================  ===================
 Pin        Type    Shapes on M9 (um)                                                 Chip connection
@@ -172,16 +179,16 @@ the chip's VDD grid, and each copy needs its own PLL ground bump.
 
 The isolation of ``VDD_PLL`` was checked as follows.
 
-================================  ====================================================  ====
+================================  ====================================================  ============
 Check                             Result                                                Run
-================================  ====================================================  ====
-sign-off LVS                      0 shorts, 0 of 72,512 nets open                       08
-sign-off supply grid              ``VDD_PLL`` fed, 0 pins or shapes cut off             08
-``scripts/vddpll_isolation.tcl``  ``VDD_PLL`` on ``u_pll/VDD_PLL`` alone, 2 bump pins    08
+================================  ====================================================  ============
+sign-off LVS                      0 shorts, 0 of 68,962 nets open                       10
+sign-off supply grid              ``VDD_PLL`` fed, 0 pins or shapes cut off             10
+``scripts/vddpll_isolation.tcl``  ``VDD_PLL`` on ``u_pll/VDD_PLL`` alone, 2 bump pins    10
                                   on its straps, 14 shapes (8 on M9, 6 on M8) inside
                                   the PLL halo, 0 shapes of other nets touching it
-test top isolation check          8 of 8 copies with ``VDD_PLL`` on its own two bumps   12
-================================  ====================================================  ====
+test top isolation check          8 of 8 copies with ``VDD_PLL`` on its own two bumps   10 views
+================================  ====================================================  ============
 
 The kit has no LVS deck, so LVS traced the metal to the pins of the cells
 and of the SRAM and PLL abstracts, and the isolation inside the PLL rests on
@@ -194,7 +201,7 @@ the sign-off configuration. The static drop of section 9 was computed with
 it, and the chip's bumps should stand on the same sites or closer together.
 
 =========  =====  =====================================================================
-Net        Bumps  Sites (um), run 08 layout
+Net        Bumps  Sites (um), run 10 layout
 =========  =====  =====================================================================
 VDD        19     x = 14.838 + 50 m, y = 30.080 + 50 n, except (14.838, 30.080)
 VSS        15     x = 8.588 + 50 m, y = 55.080 + 50 n
@@ -266,22 +273,38 @@ clocks on their ports at the rates of section 6. The port budgets (350 ps
 outside on the trapezoid ports and 870 ps on AXI4-Lite, each way) count from
 the budget register of each tree, whose arrival lies nearest the tree's mean
 (chosen at SS), not from the forwarded clock pin. The tree means and the
-offsets of the forwarded clocks from them are given below in ps (run 11
-clock reports, an estimate), each latency midway between early and late.
+offsets of the forwarded clocks from them are given below in ps (clock
+reports of the run 10 views, an estimate), each latency midway between early
+and late.
 
 ========================  =======  =======  =========  =========  ========  ========
 Figure                    func SS  func FF  bypass SS  bypass FF  shift SS  shift FF
 ========================  =======  =======  =========  =========  ========  ========
-core tree mean            292.4    196.8    329.1      218.5      480.1     278.0
-control tree mean         439.8    285.0    476.9      307.0      480.1     278.0
-``trap_in_clk`` offset    +44.1    +26.0    +44.5      +26.3      +46.1     +27.3
-``trap_out_clk`` offset   +20.0    +14.5    +20.4      +14.8      +21.9     +15.8
-``axi_clk`` offset        +24.1    +14.0    +24.1      +14.0      -234.7    -149.7
+core tree mean            282.7    187.9    320.9      210.5      394.2     239.0
+control tree mean         274.5    172.6    312.7      195.2      394.2     239.0
+``trap_in_clk`` offset    +59.3    +35.0    +59.3      +35.0      +59.3     +35.0
+``trap_out_clk`` offset   +39.1    +21.4    +39.2      +21.4      +39.1     +21.4
+``axi_clk`` offset        +26.2    +15.6    +26.2      +15.6      +25.0     +6.2
 ========================  =======  =======  =========  =========  ========  ========
 
 A positive offset means that the port's edge comes later than the edge that
 the budgets count from, so a neighbour timed from the budgets rather than the
 models adds the offset of its port. In shift both trees are the scan tree.
+
+The control divider takes its clock from the first repeater of the core
+trunk, and chains of clock buffers delay the control and reference trees
+into the arrival window of the core registers (kanpur-sst specification,
+section 14.1). In functional mode the reference chain also delays the 28
+reference-domain registers against the PLL's reference pin. ``pll_ref_clk``
+reaches ``u_pll/ref_clk`` at 38.1 ps (SS) and 21.6 ps (FF), and the reference
+registers at 338.2 ps and 214.6 ps, so these registers launch the PLL
+settings (``enable``, ``fb_div``, ``bw_sel``) about 300 ps at SS and 193 ps
+at FF after the edge on which the PLL samples them. The delay is taken from
+the setup slack of a 6.944 ns path and adds to its hold slack. In run 10 the
+setting paths keep 6,278.8 ps of setup slack at SS (``pll_enable`` to
+``u_pll/enable``) and 205.9 ps of hold slack at FF (``pll_bw_sel[1]`` to
+``u_pll/bw_sel[1]``). They end on the project's PLL view, so both are
+estimates.
 
 8 Timing models
 ===============
@@ -320,7 +343,8 @@ marked as an estimate in the Liberty text, and refuses a writer's clock arc
 more than 2 ps from the measured arrivals. Each model has 260 trapezoid
 checks and as many output arcs, 38 AXI4-Lite checks and 41 output arcs, and
 none for the 27 AXI4-Lite inputs that the block never reads. The arcs of
-each SS model, which the TT and FF models share, are counted below (run 11).
+each SS model, which the TT and FF models share, are counted below (run 10
+views).
 
 ============================  =======  ===========  ===============  ================================
 Model                         Written  Measured     Writer's clock   Reference and clock ratios
@@ -328,21 +352,21 @@ Model                         Written  Measured     Writer's clock   Reference a
 ============================  =======  ===========  ===============  ================================
 ``kanpur_sst_ss.lib``         1,337    2, axi_clk   0.72 ps          pll_ref_clk, core x8, control x4
 ``kanpur_sst_bypass_ss.lib``  1,337    2, axi_clk   0.55 ps          pll_ref_clk, core /1, control /2
-``kanpur_sst_shift_ss.lib``   1,343    none         0.73 ps          scan_clk, every tree /1
+``kanpur_sst_shift_ss.lib``   1,343    none         0.66 ps          scan_clk, every tree /1
 ============================  =======  ===========  ===============  ================================
 
 The models are safe but pessimistic on outputs. The block credits the clock
 path that an output's launching register shares with the budget register,
 which no top can credit across two arcs of a model. In func the inputs also
 lose the spread of the ``pll_ref_clk`` port buffer. The credit that the test
-top lost against the block is given below in ps (run 11, an estimate).
+top lost against the block is given below in ps (run 10 views, an estimate).
 
 ============================  =======  =======  =========  =========  ========  ========
 Pin                           func SS  func FF  bypass SS  bypass FF  shift SS  shift FF
 ============================  =======  =======  =========  =========  ========  ========
-inputs, both pins             3.2      1.9      0.0        0.0        0.0       0.0
-``trap_out0_data[0]``         28.9     15.1     23.4       15.0       50.4      26.2
-``axi_rdata[0]``              69.6     43.2     69.7       43.1       24.9      11.4
+inputs, both pins             3.3      1.9      0.0        0.0        0.0       0.0
+``trap_out0_data[0]``         23.4     15.0     23.6       15.0       35.4      19.5
+``axi_rdata[0]``              43.6     23.7     43.8       23.6       16.1      7.3
 ============================  =======  =======  =========  =========  ========  ========
 
 The test top of run 11 holds eight model copies, with neighbour registers on
@@ -350,41 +374,45 @@ the forwarded clocks at ``trap_in0_data[0]``, ``trap_out0_data[0]``,
 ``axi_wdata[0]`` and ``axi_rdata[0]``, 4 fF on every net that a copy drives
 and no wires. All eight copies gave the same slack and every check met. The
 slack differed from the block's by the credit above and a rest that the
-comparison allows up to 3 ps. The least slack at the top and the largest rest
-are given below in ps (run 11, an estimate).
+comparison allows up to 3 ps. The test top was rebuilt on the models of the
+run 10 views, and its comparison ended in ``PASS every neighbour check meets
+and agrees``. The least slack at the top and the largest rest are given below
+in ps (run 10 views, an estimate).
 
 ======  ======  =============================  ============================  ============
 Mode    Corner  Least setup slack              Least hold slack              Largest rest
 ======  ======  =============================  ============================  ============
-func    SS      389.0, ``trap_in0_data[0]``    68.1, ``trap_out0_data[0]``   1.2
-func    FF      623.2, ``trap_in0_data[0]``    13.8, ``trap_out0_data[0]``   1.1
-bypass  SS      6,464.9, ``trap_in0_data[0]``  68.0, ``trap_out0_data[0]``   1.2
-bypass  FF      6,699.3, ``trap_in0_data[0]``  13.9, ``trap_out0_data[0]``   1.1
-shift   SS      9,274.6, ``axi_rdata[0]``      41.0, ``trap_out0_data[0]``   1.4
-shift   FF      9,656.1, ``axi_rdata[0]``      2.7, ``trap_out0_data[0]``    0.9
+func    SS      425.7, ``trap_in0_data[0]``    51.7, ``trap_out0_data[0]``   1.2
+func    FF      642.3, ``trap_in0_data[0]``    10.6, ``trap_out0_data[0]``   1.1
+bypass  SS      6,501.6, ``trap_in0_data[0]``  51.5, ``trap_out0_data[0]``   1.2
+bypass  FF      6,718.3, ``trap_in0_data[0]``  10.7, ``trap_out0_data[0]``   1.1
+shift   SS      9,546.0, ``trap_in0_data[0]``  39.9, ``trap_out0_data[0]``   1.0
+shift   FF      9,769.8, ``trap_in0_data[0]``  6.0, ``trap_out0_data[0]``    1.1
 ======  ======  =============================  ============================  ============
 
-In shift at FF most of the block's hold margin into the rasterizer is lost
-credit. Timed in func at SS as flat netlists with their extraction, the eight
-copies credit the shared clock path and read better than the models by the
-amounts below in ps (run 11, an estimate).
+The tightest check is hold into the rasterizer in shift at FF, +6.0 ps at the
+top, where the models lose 19.5 ps of clock-path credit. Timed in func at SS
+as flat netlists with their extraction, the eight copies credit the shared
+clock path and read better than the models by the amounts below in ps (run 10
+views, an estimate).
 
 ======================  =====  =====
 Pin                     Setup  Hold
 ======================  =====  =====
-``trap_in0_data[0]``    30.5   29.2
-``trap_out0_data[0]``   25.9   22.8
-``axi_wdata[0]``        70.2   69.3
-``axi_rdata[0]``        73.1   68.2
+``trap_in0_data[0]``    30.4   29.1
+``trap_out0_data[0]``   26.0   22.9
+``axi_wdata[0]``        40.2   39.1
+``axi_rdata[0]``        42.3   38.7
 ======================  =====  =====
 
 9 Power and static drop
 =======================
 
 The sign-off power check ran the workload test on the final netlist in func
-at SS. The sign-off tool adds the ``macro_mw`` of the locked limits to each
-macro instance on top of its Liberty power, and computes the static drop at
-that same power. The power of run 08 splits as below (an estimate).
+at SS. The power of each macro instance is its Liberty power plus the
+``macro_mw`` of its master in the locked limits of the sign-off
+configuration, and the static drop is computed at that same power. The power
+of run 10 splits as below (an estimate).
 
 ======================  =====  ============  ====================  ==========
 Consumer                Count  Liberty (mW)  macro_mw added (mW)   Total (mW)
@@ -393,22 +421,23 @@ Consumer                Count  Liberty (mW)  macro_mw added (mW)   Total (mW)
 ``fakeregfile_128x64``  4      25.4          4.8, 1.2 each         30.2
 ``channel_pll``         1      4.0           4.0                   8.0
 all macros              21     81.2          32.8                  114.0
-standard cells          n/a    34.8          none                  34.8
-whole block             n/a    116.0         32.8                  148.8
+standard cells          n/a    31.7          none                  31.7
+whole block             n/a    112.9         32.8                  145.7
 ======================  =====  ============  ====================  ==========
 
-The power and the drop check thus used the same macro power. The SRAM
-Liberty views are the abstract models, and the project's PLL view already
-states the PLL's supply power as leakage, so the PLL is counted twice. The
-static drop with ideal supplies at the bump sites of section 5, against the
-2% limit of the kanpur-sst specification, section 13, is given below (run 08,
-an estimate).
+The SRAM Liberty views are the abstract models, so the SRAM power is their
+Liberty power plus ``macro_mw`` per instance. The project's PLL view states
+the PLL's 4 mW as leakage, and the configuration adds ``macro_mw`` 4.0 on
+top, so the PLL's 4 mW is counted twice in both the power and the drop. The
+``VDD_PLL`` drop below is therefore conservative. The static drop with ideal
+supplies at the bump sites of section 5, against the 2% limit of the
+kanpur-sst specification, section 13, is given below (run 10, an estimate).
 
 =========  ======================  ==================  ================================================
 Net        Load                    Drop                Worst place (um)
 =========  ======================  ==================  ================================================
-VDD        all but the PLL         1.17% (7.34 mV)     ``u_lane_input1.u_buffer_high.u_macro`` (16.06, 108.96)
-VSS        the whole block         1.24% (7.82 mV)     ``u_lane_input0.u_buffer_high.u_macro`` (16.06, 175.968)
+VDD        all but the PLL         1.16% (7.33 mV)     ``u_lane_input1.u_buffer_high.u_macro`` (16.06, 108.96)
+VSS        the whole block         1.24% (7.81 mV)     ``u_lane_input0.u_buffer_high.u_macro`` (16.06, 175.968)
 VDD_PLL    the PLL                 1.21% (7.63 mV)     ``u_pll`` (21.088, 13.604)
 =========  ======================  ==================  ================================================
 
@@ -422,29 +451,26 @@ and every timing figure is an estimate.
 ============================================  ==================================  ===
 Figure                                        Value                               Run
 ============================================  ==================================  ===
-whole sign-off run                            SIGNOFF PASS, 28 checks passed      08
-setup slack, func, SS, TT, FF                 +20.6, +170.9, +231.1               08
-setup slack, bypass, SS, TT, FF               +762.8, +798.9, +819.2              08
-setup slack, shift, SS, TT, FF                +3,454.4, +3,640.3, +3,744.8        08
-hold slack, every mode, SS, TT, FF            +27.6, +17.2, +9.7                  08
-router violations and judged DRC markers      0 and 0                             08
-DRC deck windows run                          96 of 480                           08
-worst hold, present constraints, bypass       -339.2 at SS, -240.6 at FF          11
-worst hold, present constraints, shift        -147.2 at SS, -124.0 at FF          11
+whole sign-off run                            SIGNOFF PASS, 28 checks passed      10
+setup slack, func, SS, TT, FF                 +28.4, +189.6, +245.2               10
+setup slack, bypass, SS, TT, FF               +764.1, +800.4, +820.1              10
+setup slack, shift, SS, TT, FF                +3,483.5, +3,655.7, +3,753.2        10
+hold slack, func and bypass, SS, TT, FF       +28.1, +13.2, +2.1                  10
+hold slack, shift, SS, TT, FF                 +14.6, +12.0, +2.1                  10
+router violations and judged DRC markers      0 and 0                             10
+DRC deck windows run                          96 of 480                           10
+own checks                                    every one passed                    10
 ============================================  ==================================  ===
 
-The following stays open:
+Run 10 was built under the present constraints, which hold no exceptions on
+the synchronizer first stages, so the bypass and shift views come from the
+constraints that the layout was repaired under. The following stays open:
 
-* The clock tree is being rebuilt, with the control divider clocked from the
-  trunk and the control and reference trees padded into the core arrival
-  window. Every figure of runs 08, 11 and 12 will be replaced from it.
-* Two of the project's own clock targets are missed on run 08 and stand on
-  the pending list of the sign-off configuration. The block is signed off but
-  not released, because run 08 compared its figures with no earlier record.
-* After run 08 the test-mode constraints lost their hold exceptions on the
-  synchronizer first stages. The run 08 layout, repaired without those paths,
-  fails hold under them (last two rows), and the bypass and shift views come
-  from them.
+* Run 10 was a sign-off run, not a release. It wrote its figures to the
+  sign-off record without comparing them with an earlier one, and planted
+  none of the faults that a release run plants.
+* The worst hold slack is +2.1 ps at FF, and the test top reads the hold into
+  the rasterizer at +6.0 ps in shift at FF (section 8).
 * The kit has no antenna rules. The drop is static, and the power leaves out
   glitches, because its activity comes from a simulation without delays.
 * The models were not read in another timer and the TT models not at the
