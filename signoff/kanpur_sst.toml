@@ -407,7 +407,7 @@ name    = "clock_tree_weak_buffers"
 build   = "python3 tests/faults/weak_clock_buffers.py"
 command = "make -f Makefile -f tests/faults/faults.mk clock_tree_func_fast"
 says    = "FAIL func/fast core insertion"
-needs   = ["build/kanpur_sst/final.def", "build/signoff/kanpur_sst/parasitics/FF.spef"]
+needs   = ["build/kanpur_sst/final.def", "build/kanpur_sst/handoff/kanpur_sst_ff.spef"]
 release = true
 
 [[fault]]
