@@ -111,8 +111,13 @@ proc check_all {} {
   set_timing_derate -early [expr {1.0 - $ocv_derate}] -net_delay
   set_timing_derate -late  [expr {1.0 + $ocv_derate}] -net_delay
 
+  # Named parasitics that are missing stop the check rather than fall back
+  # to estimates.
   set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-  if {$spef ne "" && [file exists $spef]} {
+  if {$spef ne "" && ![file exists $spef]} {
+    error "parasitics $spef do not exist"
+  }
+  if {$spef ne ""} {
     read_spef $spef
     puts "note $label: parasitics from $spef"
   } else {
