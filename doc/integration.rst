@@ -464,11 +464,13 @@ own checks                                    every one passed                  
 
 Run 10 was built under the present constraints, which hold no exceptions on
 the synchronizer first stages, so the bypass and shift views come from the
-constraints that the layout was repaired under. The following stays open:
+constraints that the layout was repaired under. The release and the items
+that stay open are listed below.
 
-* Run 10 was a sign-off run, not a release. It wrote its figures to the
-  sign-off record without comparing them with an earlier one, and planted
-  none of the faults that a release run plants.
+* Release 1.0 (run 14) reran every check on the run 10 layout with the
+  release bars, compared the figures with the sign-off record of run 10 and
+  planted the eight faults of the own checks, and passed. What follows stays
+  open after it.
 * The worst hold slack is +2.1 ps at FF, and the test top reads the hold into
   the rasterizer at +6.0 ps in shift at FF (section 8).
 * The kit has no antenna rules. The drop is static, and the power leaves out

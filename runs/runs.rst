@@ -30,6 +30,7 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 11    hand-off models, 8 copies   test top     n/a       n/a        n/a       n/a       n/a    n/a        `11`_
 12    abstract at 8-copy top      routed top   n/a       n/a        n/a       0         0      n/a        `12`_
 13    own checks on bad inputs    8 of 8 fail  n/a       n/a        n/a       n/a       n/a    n/a        `13`_
+14    release 1.0 on run 10       passed       +28.4     0          +2.1      0         0      24,763     `14`_
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 
 .. _01: run01_first_synthesis.rst
@@ -44,3 +45,4 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 .. _11: run11_handoff_models.rst
 .. _12: run12_eight_copy_top.rst
 .. _13: run13_check_faults.rst
+.. _14: run14_release.rst

@@ -6,9 +6,11 @@ the current stripe, keeps the pieces that continue into the next stripe in a
 four-way hashed carry table, and rejoins them with their carried crossings in
 the next stripe, so that both sides of every seam use the same snapped
 corners. The block is flat in ASAP7 at 1.152 GHz, with 51,000 cells, 20 SRAM
-macros and the channel PLL as a black box. It is signed off: the clean
-rebuild of run 10 gives SIGNOFF PASS and passes every own check, and
-`signoff/pending` is empty (see [Status](#status)).
+macros and the channel PLL as a black box. This is release 1.0. It is
+signed off: the clean rebuild of run 10 gives SIGNOFF PASS and passes every
+own check, the release run on the same layout (run 14) gives SIGNOFF PASS
+with the release bars and the planted faults, and `signoff/pending` is
+empty (see [Status](#status)).
 
 ![Routed layout, run 10](runs/kanpur_sst_layout.png)
 
@@ -40,7 +42,8 @@ SRAM models and the project's own PLL views, so each is an estimate.
 
 ## Status
 
-`make signoff` on a clean clone of commit `d4e3673` (run 10) rebuilt every
+Release 1.0 takes its layout and figures from commit `d4e3673`. `make
+signoff` on a clean clone of that commit (run 10) rebuilt every
 stage to GDS, ran the whole sign-off command, which ended in SIGNOFF PASS
 with 28 checks passed, and ran every own check, which all passed. No target
 is missed and `signoff/pending` holds no row. Run 09 records the clock-tree
@@ -54,8 +57,12 @@ and a chip constraint template. `make chip-top` places eight copies at a
 test top from the abstract and models only and checks routing, supplies and
 the timing of every neighbour interface (runs 11 and 12, rebuilt from run
 10). doc/integration.rst is the integration note for the chip team. Each own
-check is seen to fail once on a planted fault (run 13), and the faults are
-planted again by the release run.
+check is seen to fail once on a planted fault (run 13). The release run
+(`signoff run signoff/kanpur_sst.toml --release`, run 14, at commit
+`2e91463` on the run 10 layout) passed 30 checks, the eight planted faults
+and the comparison with `runs/signoff.csv` included. Its first attempt
+failed the faults check because one fault's project copy lacked the
+extraction, which was fixed in the fault and the clock-tree script.
 
 The sign-off command of the machine (`signoff`) is the project's sign-off
 and a tool that the project needs, and only its SIGNOFF PASS counts. The
