@@ -773,7 +773,7 @@ reference and core scan     scan clock inputs         shift              the sam
 ==========================  ========================  =================  ==============================================
 
 The reference chain also delays the reference-domain registers in functional
-mode, by about 300 ps against the PLL's reference pin. These registers launch
+mode, by about 300 ps at SS and 190 ps at FF against the PLL's reference pin. These registers launch
 the PLL settings (``enable``, ``fb_div``, ``bw_sel``), which the PLL samples
 on its reference pin, so the delay is taken from the setup slack of a 6.944 ns
 path and adds to its hold slack. The lock input is asynchronous and enters

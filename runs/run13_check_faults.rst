@@ -77,23 +77,25 @@ report.json. Each clean command passed and each fault failed its check.
 2. Notes
 ========
 
-The clock tree fault is judged in func at the fast corner alone. The clean
-run 08 layout fails the other five mode and corner runs (the control insertion
-and test-mode skew items in ``signoff/pending``), so a whole check cannot pass
-clean. The tree slew went from 70.0 ps to 459.4 ps with the weak buffers and
+The clock tree fault is judged in func at the fast corner alone. On the run
+08 layout the other five mode and corner runs failed (the control insertion
+and test-mode skew items then in ``signoff/pending``), so a whole check could
+not pass clean; run 10 passes all six, and the fault keeps the one run to stay
+short. It reads the hand-off copy of the sign-off extraction, which its
+project copy carries (run 14). The tree slew went from 70.0 ps to 459.4 ps with the weak buffers and
 was only reported, because the constraints set no clock-path transition limit.
 
 On a failure, the ``check-floorplan`` target prints only the last 30 lines of
 its log, which end with the scan chains. The fault's command prints the FAIL
-lines of the log as well. The halo item of that check skips every macro, so a
-macro in the halo is caught only by the buffer rule or by the flush and column
-rules.
+lines of the log as well. The halo item of that check skipped every macro, so
+a macro in the halo was caught only by the buffer rule or by the flush and
+column rules. It now counts macros as well as cells.
 
 The run 08 build holds no shift netlist, so the scan fault first writes it from
 place.odb by the project's own rule. make is given ``-o
 build/kanpur_sst/place.odb`` there and in the floorplan fault, so that no
 layout stage reruns in the copy.
 
-The whole release run (every check, about 20 minutes) was not run. Every
+The whole release run with these faults is run 14. Every
 figure rests on the abstract SRAM models and the project's own PLL views, so
 each is an estimate.
