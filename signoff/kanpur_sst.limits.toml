@@ -12,11 +12,12 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
+# The PLL's 4 mW is stated once, in the PLL's own Liberty view; the SRAM
+# figures are added to their abstract Liberty power.
 [power]
 corner                      = "SS"
 macro_mw.fakeram_256x64     = 1.5
 macro_mw.fakeregfile_128x64 = 1.2
-macro_mw.channel_pll        = 4.0
 
 # ------------------------------------------------------------------
 # Clocks by mode
