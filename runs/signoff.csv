@@ -13,7 +13,7 @@ kanpur_sst,exceptions,24
 kanpur_sst,hold_slack_ns,0.002063
 kanpur_sst,max_delays_ns,4.868
 kanpur_sst,period_ns,6.944
-kanpur_sst,power_mw,145.716
+kanpur_sst,power_mw,141.716
 kanpur_sst,setup_slack_ns,0.028404
 kanpur_sst,synth_cells,51124
 kanpur_sst,timed_endpoints,123727
