@@ -1629,6 +1629,173 @@ module kanpur_sst_tb;
       write_pll(32'h0001_0003);
     end
     check_counters("bypass end");
+
+    // functional traffic on the last setting, fb_div 3
+    wait_lock("fb_div 3");
+    clear_lock_lost("fb_div 3");
+    switch_mode("functional at fb_div 3", 0, plan, 4, 20, 3);
+    expect_read("PLL_CONFIG after leaving bypass", ADDR_PLL, PLL_RESET);
+
+    // new setting written in bypass
+    switch_mode("bypass from fb_div 3", 1, plan, 8, 10, 1);
+    expect_read("PLL_CONFIG after entering bypass", ADDR_PLL, PLL_RESET);
+    write_pll(32'h0001_0206);
+    wait_lock("fb_div 6, bw_sel 2");
+    expect_read("STATUS after the relock", ADDR_STATUS, 32'h0000_0007);
+    clear_lock_lost("fb_div 6, bw_sel 2");
+
+    // functional traffic on the new setting
+    switch_mode("functional at fb_div 6", 0, plan, 12, 20, 6);
+    expect_read("PLL_CONFIG after leaving bypass again", ADDR_PLL, PLL_RESET);
+    expect_write("PLL_CONFIG in functional mode", ADDR_PLL, 32'h0001_0004, SLVERR);
+
+    // PLL_CONFIG reads its reset value after the control reset, so the
+    // setting that the PLL kept is written again in bypass. An equal
+    // setting starts no relock, so lock lost stays clear only if fb_div
+    // and bw_sel both survived.
+    switch_mode("bypass from fb_div 6", 1, plan, 16, 10, 1);
+    write_pll(32'h0001_0206);
+    wait_ref(2 * LOCK_REF_CYCLES);
+    expect_read("STATUS after the kept setting written again", ADDR_STATUS, 32'h0000_0005);
+    check_counters("bypass setting change end");
+  endtask
+
+  // ====================================================================
+  // PLL setting change through bypass
+  // ====================================================================
+
+  // The control reset ends eight core edges after the core-side copy of
+  // ctrl_rst_n rises, which is about six control edges after the release.
+  localparam int RATE_REF_CYCLES    = 16;
+  localparam int FIRST_READ_EDGES   = 8;
+  localparam int FIRST_OUTPUT_LIMIT = 200;
+
+  task automatic wait_lock(string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < 100; poll++) begin
+      read_status(status);
+      if (status[0])
+        return;
+    end
+    report_error({what, ": STATUS lock never rose"});
+  endtask
+
+  task automatic clear_lock_lost(string what);
+    expect_write({what, ": lock lost clear"}, ADDR_STATUS, 32'h2, OKAY);
+    wait_not_busy({what, ": lock lost clear"});
+    expect_read({what, ": STATUS after the clear"}, ADDR_STATUS, {29'h0, pll_bypass, 2'b01});
+  endtask
+
+  // The core and control resets are held for the minimum length on the
+  // old clock, and again on the new one after the pin has changed. The
+  // stripes are queued only after the change. In bypass the internal core
+  // reset acts a few reference cycles after the pin, and a figure taken
+  // in that time would be lost without the model knowing.
+  task automatic change_mode(bit bypass, stripe_plan plan, int first_stripe, int last_stripe);
+    fork
+      reset_pulse(0, 1, 1, 2 * RESET_REF_CYCLES);
+      begin
+        wait (!core_rst_n);
+        wait_ref(RESET_REF_CYCLES);
+        #(ref_period / 4.0);
+        pll_bypass = bypass;
+        send_stripes(plan, first_stripe, last_stripe);
+      end
+    join
+  endtask
+
+  // A marker pair and a STATUS read wait at the ports through the
+  // release, so each goes in the first cycle that its port accepts it.
+  task automatic first_transfers(string what, logic [31:0] status);
+    int unsigned axi_from;
+    int          accepted_from  [2];
+    int          delivered_from [2];
+    int          flushed_from;
+    axi_from       = axi_edges;
+    accepted_from  = accepted;
+    delivered_from = delivered;
+    flushed_from   = flushed_outputs;
+    fork
+      begin
+        logic [31:0] data;
+        logic [1:0]  resp;
+        logic [1:0]  write_resp;
+        int          write_edge;
+        int          read_edge;
+        axi_access(0, '0, '0, '0, 1, ADDR_STATUS, write_resp, data, resp, write_edge, read_edge);
+        expect_value({what, ": first STATUS read response"}, 32'(resp), 32'(OKAY));
+        expect_value({what, ": first STATUS read"}, data, status);
+        $display("%0t %s: first read accepted at control edge %0d after the release",
+                 $time, what, read_edge - int'(axi_from));
+        if (read_edge - int'(axi_from) > FIRST_READ_EDGES)
+          report_error($sformatf("%s: first read accepted %0d control edges after the release",
+                                 what, read_edge - int'(axi_from)));
+      end
+      begin
+        realtime input_time  [2];
+        realtime output_time [2];
+        int      cycles;
+        input_time  = '{0.0, 0.0};
+        output_time = '{0.0, 0.0};
+        cycles      = 0;
+        while (output_time[0] == 0.0 || output_time[1] == 0.0) begin
+          @(posedge trap_out_clk);
+          #(2.0 * DRIVE_DELAY);
+          for (int lane = 0; lane < 2; lane++) begin
+            if (input_time[lane] == 0.0 && accepted[lane] != accepted_from[lane])
+              input_time[lane] = last_accept_edge[lane];
+            if (output_time[lane] == 0.0 && delivered[lane] != delivered_from[lane])
+              output_time[lane] = last_output_time[lane];
+          end
+          if (++cycles > FIRST_OUTPUT_LIMIT)
+            break;
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+          int latency;
+          if (output_time[lane] == 0.0) begin
+            report_error($sformatf("%s: lane %0d gave no output within %0d core cycles of the release",
+                                   what, lane, FIRST_OUTPUT_LIMIT));
+            continue;
+          end
+          latency = $rtoi((output_time[lane] - input_time[lane]) / core_period + 0.5);
+          $display("%0t %s: lane %0d first output %0d cycles after its input",
+                   $time, what, lane, latency);
+          if (latency != PORT_LATENCY)
+            report_error($sformatf("%s: lane %0d first output %0d cycles after its input, expected %0d",
+                                   what, lane, latency, PORT_LATENCY));
+        end
+        if (flushed_outputs != flushed_from)
+          report_error({what, ": output dropped after the release"});
+      end
+    join
+  endtask
+
+  // fb_div core edges in every reference cycle
+  task automatic check_core_rate(string what, int multiple);
+    int unsigned from;
+    int          edges;
+    wait_ref(1);
+    from = in_edges;
+    wait_ref(RATE_REF_CYCLES);
+    edges = int'(in_edges - from);
+    $display("%0t %s: %0d core edges in %0d reference cycles, core period %0.3f ns",
+             $time, what, edges, RATE_REF_CYCLES, core_period);
+    if (edges < RATE_REF_CYCLES * multiple - 1 || edges > RATE_REF_CYCLES * multiple + 1)
+      report_error($sformatf("%s: %0d core edges in %0d reference cycles, expected %0d",
+                             what, edges, RATE_REF_CYCLES, RATE_REF_CYCLES * multiple));
+  endtask
+
+  // Traffic of two stripes waits through the change and drains after it
+  task automatic switch_mode(string what, bit bypass, stripe_plan plan, int first_stripe,
+                             int count, int multiple);
+    for (int stripe = first_stripe; stripe <= first_stripe + 1; stripe++)
+      void'(plan.add_mixed(stripe, count, 40, 10));
+    wait_drain({what, ": before the change"});
+    change_mode(bypass, plan, first_stripe, first_stripe + 3);
+    first_transfers(what, {29'h0, bypass, 2'b01});
+    check_core_rate(what, multiple);
+    wait_drain(what);
+    check_counters(what);
   endtask
 
   // ====================================================================
