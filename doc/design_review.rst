@@ -167,8 +167,8 @@ each fix is now part of the specification.
      - ``pll_bypass`` may change with only the core and control resets
        asserted. fb_div above 8 is rejected, and both resets are held until the
        PLL locks with the new settings.
-     - ``+test=bypass`` (writes in bypass); the change back to functional
-       mode with the settings kept is not yet a run of the top-level bench
+     - ``+test=bypass``, which writes new settings in bypass and returns
+       to functional mode on them
    * - S5
      - Scan capture (scan_en 0) is timed in no mode, although the control tree
        is fed differently in scan, so a short control-to-core path can fail

@@ -82,8 +82,10 @@ Known weaknesses are listed here, since no check fails on them.
 * The CI equivalence step runs with free registers (tools/README.rst,
   section 3), and one mutant of the carry record's slope bits survives,
   since no port shows those bits.
-* The change from bypass back to functional mode with written PLL settings
-  is tested in a unit test of the clock block, not by a top-level bench run.
+* After a return from bypass PLL_CONFIG reads its reset value (kanpur-sst
+  interface, section 5.2). The bench run `+test=bypass` therefore sees the
+  kept PLL settings only through the PLL model, fb_div in the core clock
+  rate and both fields in a rewrite that starts no relock.
 
 ## Layout of the repository
 
