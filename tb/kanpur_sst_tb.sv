@@ -1649,10 +1649,10 @@ module kanpur_sst_tb;
     expect_read("PLL_CONFIG after leaving bypass again", ADDR_PLL, PLL_RESET);
     expect_write("PLL_CONFIG in functional mode", ADDR_PLL, 32'h0001_0004, SLVERR);
 
-    // PLL_CONFIG reads its reset value after the control reset, so the
+    // PLL_CONFIG reads its reset value after the control reset, and the
     // setting that the PLL kept is written again in bypass. An equal
-    // setting starts no relock, so lock lost stays clear only if fb_div
-    // and bw_sel both survived.
+    // setting starts no relock. Lock lost therefore stays clear only if
+    // fb_div and bw_sel both survived.
     switch_mode("bypass from fb_div 6", 1, plan, 16, 10, 1);
     write_pll(32'h0001_0206);
     wait_ref(2 * LOCK_REF_CYCLES);
@@ -1664,11 +1664,12 @@ module kanpur_sst_tb;
   // PLL setting change through bypass
   // ====================================================================
 
-  // The control reset ends eight core edges after the core-side copy of
-  // ctrl_rst_n rises, which is about six control edges after the release.
   localparam int RATE_REF_CYCLES    = 16;
-  localparam int FIRST_READ_EDGES   = 8;
   localparam int FIRST_OUTPUT_LIMIT = 200;
+
+  // The control reset ends eight core edges after the core-side copy of
+  // ctrl_rst_n rises, about six control edges after the release.
+  localparam int FIRST_READ_EDGES   = 8;
 
   task automatic wait_lock(string what);
     logic [31:0] status;
