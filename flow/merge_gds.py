@@ -50,5 +50,9 @@ merged = pya.Layout()
 merged.dbu = layout.dbu
 merged_top = merged.create_cell(top.name)
 merged_top.copy_tree(top)
-merged.write(out)
+
+# No time stamps, so that a rebuild of the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print("merge_gds: wrote %s, %d cells" % (out, merged.cells()))
