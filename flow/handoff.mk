@@ -50,7 +50,8 @@ HANDOFF_VIEWS := \
   $(foreach name,$(MODEL_NAMES),$(HANDOFF_DIR)/$(name).lib $(HANDOFF_DIR)/reports/arcs_$(name).rpt) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
-  $(foreach name,$(CLOCK_NAMES),$(HANDOFF_DIR)/reports/$(name).rpt)
+  $(foreach name,$(CLOCK_NAMES),$(HANDOFF_DIR)/reports/$(name).rpt) \
+  $(HANDOFF_DIR)/$(DESIGN)_chip.sdc
 
 .PHONY: handoff handoff-models
 handoff: $(HANDOFF_VIEWS)
@@ -120,6 +121,34 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
   $(eval $(call handoff_clocks,$(mode),$(corner),$(call clocks_name,$(mode),$(corner))))))
+
+# ======================================================================
+# Committed views
+# ======================================================================
+
+# The text views that the chip reads stand in handoff/, and the release
+# run compares each with this build. The chip clock template is written
+# by hand there and only copied into the build.
+COMMITTED_DIR   := handoff
+GENERATED_VIEWS := $(DESIGN).lef $(foreach name,$(MODEL_NAMES),$(name).lib) \
+                   $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
+BUILD_PRODUCTS  := $(DESIGN).gds $(DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef)
+
+$(HANDOFF_DIR)/$(DESIGN)_chip.sdc: $(COMMITTED_DIR)/$(DESIGN)_chip.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: handoff-views handoff-sums
+
+# Renews the committed views from this build.
+handoff-views: $(addprefix $(HANDOFF_DIR)/,$(GENERATED_VIEWS))
+	cp $^ $(COMMITTED_DIR)/
+
+# Sizes and SHA-256 of the views that stay build products.
+handoff-sums: $(addprefix $(HANDOFF_DIR)/,$(BUILD_PRODUCTS))
+	@cd $(HANDOFF_DIR) && for file in $(BUILD_PRODUCTS); do \
+	  printf '%-22s %11d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	done | tee reports/build_products.txt
 
 # ======================================================================
 # Eight-copy test top

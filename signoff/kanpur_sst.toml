@@ -370,6 +370,70 @@ to     = ["scan_out"]
 reason = "a chain end carries no functional data outside shift mode; in shift every register runs on the scan clock"
 
 # ======================================================================
+# Committed hand-off views
+# ======================================================================
+
+# make handoff builds each from the final layout and the sign-off
+# extraction (the chip clock template is copied), and the release run
+# compares the committed copy with it.
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst.lef"
+built     = "build/kanpur_sst/handoff/kanpur_sst.lef"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_ss.lib"
+built     = "build/kanpur_sst/handoff/kanpur_sst_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_tt.lib"
+built     = "build/kanpur_sst/handoff/kanpur_sst_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_ff.lib"
+built     = "build/kanpur_sst/handoff/kanpur_sst_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_bypass_ss.lib"
+built     = "build/kanpur_sst/handoff/kanpur_sst_bypass_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_bypass_tt.lib"
+built     = "build/kanpur_sst/handoff/kanpur_sst_bypass_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_bypass_ff.lib"
+built     = "build/kanpur_sst/handoff/kanpur_sst_bypass_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_shift_ss.lib"
+built     = "build/kanpur_sst/handoff/kanpur_sst_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_shift_tt.lib"
+built     = "build/kanpur_sst/handoff/kanpur_sst_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_shift_ff.lib"
+built     = "build/kanpur_sst/handoff/kanpur_sst_shift_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_func.sdc"
+built     = "build/kanpur_sst/handoff/kanpur_sst_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_bypass.sdc"
+built     = "build/kanpur_sst/handoff/kanpur_sst_bypass.sdc"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_shift.sdc"
+built     = "build/kanpur_sst/handoff/kanpur_sst_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_chip.sdc"
+built     = "build/kanpur_sst/handoff/kanpur_sst_chip.sdc"
+
+# ======================================================================
 # Faults in the own checks
 # ======================================================================
 

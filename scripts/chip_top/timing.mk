@@ -9,7 +9,7 @@ BLOCK_NETLIST      ?= $(BUILD_DIR)/final.v
 
 export BLOCK_NETLIST
 
-TIMING_TOP_INPUTS := scripts/chip_top/timing_top.tcl views/kanpur_sst_chip.sdc scripts/chip_top/timing.mk
+TIMING_TOP_INPUTS := scripts/chip_top/timing_top.tcl handoff/kanpur_sst_chip.sdc scripts/chip_top/timing.mk
 
 # ======================================================================
 # Model view

@@ -109,7 +109,7 @@ for {set copy 0} {$copy < $copies} {incr copy} {
 }
 
 if {$view eq "model"} {
-  source views/kanpur_sst_chip.sdc
+  source handoff/kanpur_sst_chip.sdc
   for {set copy 0} {$copy < $copies} {incr copy} {
     kanpur_sst_clocks u_sst$copy $mode [expr {$mode eq "shift" ? "scan_$copy" : "line_reference_$copy"}]
   }
