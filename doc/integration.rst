@@ -28,6 +28,7 @@ Run    Made                                                           Record
        and model top
 12     method of the abstract and netlist views and their             Run 12: abstract at an eight-copy top
        eight-copy top
+15     power and static drop with the PLL counted once                Run 15: power and drop, PLL counted once
 =====  =============================================================  ==============================================
 
 Runs 11 and 12 first read the layout of run 08 and describe how the views and
@@ -40,34 +41,55 @@ views, so each is an estimate.
 2 Views
 =======
 
-``make handoff`` writes the views into ``handoff/`` in the build folder from
-the final database of the ``finish`` stage with the scripts in ``flow/``, and
-rebuilds a view when that database, the constraints or its script change.
-Every file in ``handoff/`` was written from the run 10 layout, the models
-and clock reports with the method of run 11 and the abstract and netlist with
-that of run 12. The views are listed below.
+The text views that the chip reads are committed in ``handoff/`` with each
+release, so that the chip takes them from a release rather than from a
+build. ``make handoff`` writes every view into ``handoff/`` in the build
+folder from the final database of the ``finish`` stage and the sign-off
+extraction, with the scripts in ``flow/``, and ``make handoff-views`` copies
+the generated text views into the committed folder. Each generated view
+starts with a banner that names its generator and holds no date or path, so
+a rebuild of the same layout gives the same text. The release run compares
+each committed view with the one just built (its ``rebuilt`` check, Liberty
+figures within 1%). The committed views are listed below.
 
-=====================================  ===============================================  ===============================  ========
-File                                   Contents                                         Written by                       Run
-=====================================  ===============================================  ===============================  ========
-kanpur_sst.gds                         merged layout, SRAM macros and PLL left empty    copy of the ``finish`` GDS       10
-kanpur_sst.lef                         abstract with signal and supply pins             write_abstract.tcl and           10 views
+=====================================  ===============================================  ===============================
+File in ``handoff/``                   Contents                                         Written by
+=====================================  ===============================================  ===============================
+kanpur_sst.lef                         abstract with signal and supply pins             write_abstract.tcl and
                                                                                         abstract_supply.tcl
-kanpur_sst.v                           netlist of the final database                    write_abstract.tcl               10 views
-kanpur_sst_ss.spef, _tt, _ff           parasitics, one file per corner                  copy of the sign-off extraction  10
-kanpur_sst_CORNER.lib                  functional models at SS, TT and FF, arc lists    write_timing_model.tcl and       10 views
-                                       in ``reports/arcs_*.rpt``                        write_model_arcs.py
-kanpur_sst_MODE_CORNER.lib             bypass and shift models at SS, TT and FF         the same                         10 views
-kanpur_sst_func.sdc, _bypass, _shift   constraints of each mode                         handoff_sdc.tcl                  10 views
-reports/clocks_*.rpt and .json         clock arrivals and port slack, SS and FF         handoff_clocks.tcl               10 views
-views/kanpur_sst_chip.sdc              chip clocks of one copy (section 8)              written by hand, committed       n/a
-=====================================  ===============================================  ===============================  ========
+kanpur_sst_ss.lib, _tt, _ff            functional models at SS, TT and FF               write_timing_model.tcl and
+                                                                                        write_model_arcs.py
+kanpur_sst_bypass_ss.lib, _tt, _ff     bypass models at SS, TT and FF                   the same
+kanpur_sst_shift_ss.lib, _tt, _ff      shift models at SS, TT and FF                    the same
+kanpur_sst_func.sdc, _bypass, _shift   constraints of each mode                         handoff_sdc.tcl
+kanpur_sst_chip.sdc                    chip clocks of one copy (section 8)              written by hand, copied into
+                                                                                        the build
+=====================================  ===============================================  ===============================
+
+Each model is written in a session of its own, with one corner loaded and
+without the input drivers of the constraints, so that the fast models keep
+the fast clock-to-output and no arc holds the clock port's driving cell. The
+views that stay build products, because the repository holds no layout,
+netlist or parasitics, are listed below. ``make handoff-sums`` prints their
+sizes and SHA-256, and the release record gives them for each release.
+
+=====================================  ===============================================  ===============================
+File in the build's ``handoff/``       Contents                                         Written by
+=====================================  ===============================================  ===============================
+kanpur_sst.gds                         merged layout, SRAM macros and PLL left empty    copy of the ``finish`` GDS
+kanpur_sst.v                           netlist of the final database                    write_abstract.tcl
+kanpur_sst_ss.spef, _tt, _ff           parasitics, one file per corner                  copy of the sign-off extraction
+reports/arcs_*.rpt                     arcs of each model and who wrote them            write_model_arcs.py
+reports/clocks_*.rpt and .json         clock arrivals and port slack, SS and FF         handoff_clocks.tcl
+=====================================  ===============================================  ===============================
 
 The kit has one set of extraction rules, so the three SPEF files are
 identical. Each mode's SDC is the project's constraints with the sourced files
 written in place and the budget register of each tree named (section 7), so
 it reads without the sign-off tool's SDC procedures. It must be read on the
-routed block with propagated clocks.
+routed block with propagated clocks. The figures of the views, the forwarded
+clocks and the test top in this note come from the run 10 layout, which the
+release runs rebuild unchanged.
 
 3 Placement of eight copies
 ===========================
@@ -318,7 +340,7 @@ functional session gives the PLL view a zero-delay arc from ``ref_clk`` to
 assumption, so every arc through the PLL is an estimate.
 
 The chip creates the clock that reaches each copy's ``pll_ref_clk`` at its
-own 144 MHz (6.944 ns), sources ``views/kanpur_sst_chip.sdc`` and calls it
+own 144 MHz (6.944 ns), sources ``handoff/kanpur_sst_chip.sdc`` and calls it
 once per copy, as below.
 
 ::
@@ -408,37 +430,39 @@ Pin                     Setup  Hold
 9 Power and static drop
 =======================
 
-The sign-off power check ran the workload test on the final netlist in func
-at SS. The power of each macro instance is its Liberty power plus the
-``macro_mw`` of its master in the locked limits of the sign-off
-configuration, and the static drop is computed at that same power. The power
-of run 10 splits as below (an estimate).
+The sign-off power check of run 15 ran the workload test on the final netlist
+in func at SS, on the run 10 layout. The power of each SRAM instance is its
+abstract Liberty power plus the ``macro_mw`` of its master in the locked
+limits of the sign-off configuration. The PLL counts once, with the 4 mW that
+its own Liberty view states as leakage, and no ``macro_mw`` is added for it.
+The static drop is computed at that same power. The power splits as below
+(run 15, an estimate).
 
 ======================  =====  ============  ====================  ==========
 Consumer                Count  Liberty (mW)  macro_mw added (mW)   Total (mW)
 ======================  =====  ============  ====================  ==========
 ``fakeram_256x64``      16     51.8          24.0, 1.5 each        75.8
 ``fakeregfile_128x64``  4      25.4          4.8, 1.2 each         30.2
-``channel_pll``         1      4.0           4.0                   8.0
-all macros              21     81.2          32.8                  114.0
+``channel_pll``         1      4.0           none                  4.0
+all macros              21     81.2          28.8                  110.0
 standard cells          n/a    31.7          none                  31.7
-whole block             n/a    112.9         32.8                  145.7
+whole block             n/a    112.9         28.8                  141.7
 ======================  =====  ============  ====================  ==========
 
-The SRAM Liberty views are the abstract models, so the SRAM power is their
-Liberty power plus ``macro_mw`` per instance. The project's PLL view states
-the PLL's 4 mW as leakage, and the configuration adds ``macro_mw`` 4.0 on
-top, so the PLL's 4 mW is counted twice in both the power and the drop. The
-``VDD_PLL`` drop below is therefore conservative. The static drop with ideal
-supplies at the bump sites of section 5, against the 2% limit of the
-kanpur-sst specification, section 13, is given below (run 10, an estimate).
+The kanpur-sst specification, section 13, takes 1.5 mW for each 256x64 SRAM
+and 1.2 mW for each 128x64 register file in the drop. The sign-off check adds
+these figures to the abstract Liberty power of each macro, so each SRAM
+counts 4.7 mW and each register file 7.6 mW, and the drop below overstates
+the specification's case. The ``VDD_PLL`` drop comes from the PLL view's
+4 mW alone. The static drop with ideal supplies at the bump sites of
+section 5, against the 2% limit, is given below (run 15, an estimate).
 
 =========  ======================  ==================  ================================================
 Net        Load                    Drop                Worst place (um)
 =========  ======================  ==================  ================================================
 VDD        all but the PLL         1.16% (7.33 mV)     ``u_lane_input1.u_buffer_high.u_macro`` (16.06, 108.96)
 VSS        the whole block         1.24% (7.81 mV)     ``u_lane_input0.u_buffer_high.u_macro`` (16.06, 175.968)
-VDD_PLL    the PLL                 1.21% (7.63 mV)     ``u_pll`` (21.088, 13.604)
+VDD_PLL    the PLL                 0.61% (3.81 mV)     ``u_pll`` (21.088, 13.604)
 =========  ======================  ==================  ================================================
 
 10 Status and open items
