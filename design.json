@@ -59,6 +59,7 @@
   "bench": {
     "top": "kanpur_sst_tb",
     "files": [
+      "tb/carry_record_pkg.sv",
       "model/sst_model.sv",
       "tb/sst_stimulus_pkg.sv",
       "tb/kanpur_sst_tb.sv"

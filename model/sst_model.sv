@@ -181,6 +181,7 @@ package sst_model_pkg;
       lookups        = 0;
       carries        = 0;
       records_stored = 0;
+      carry_record_pkg::flush();
     endfunction
 
     function void clear_set(int set);
@@ -280,6 +281,7 @@ package sst_model_pkg;
       new_set = current_set;
       count[COUNT_ORPHANS] += occupancy[new_set];
       clear_set(new_set);
+      carry_record_pkg::set_cleared(new_set);
 
       emit(0, marker_output(marker0.data), marker0.note);
       emit(1, marker_output(marker1.data), marker1.note);
@@ -380,6 +382,10 @@ package sst_model_pkg;
     endfunction
 
     // One record at a time, as when a single lane carries in a cycle.
+    // When both lanes carry in one cycle the RTL gives each lane two ways,
+    // so a record may land in another way or in the overflow store. The
+    // record is handed to the macro checker with the way chosen here, and
+    // the checker takes the RTL's way from the macro it sees written.
     function void carry_write(logic [127:0] record);
       bit set;
       set = current_set;
@@ -391,6 +397,7 @@ package sst_model_pkg;
           way_record[set][way][row] = record;
           occupancy[set]++;
           records_stored++;
+          carry_record_pkg::expect_record(set, way, record);
           return;
         end
       end
@@ -400,6 +407,7 @@ package sst_model_pkg;
           overflow_record[set][slot] = record;
           occupancy[set]++;
           records_stored++;
+          carry_record_pkg::expect_record(set, -1, record);
           return;
         end
       end

@@ -296,8 +296,12 @@ sources.VDD_PLL = [
 # Macros
 # ======================================================================
 
+# The kit model goes with the testbench's carry record checker, which is
+# bound to every instance of the macro. A bind in the bench's own files
+# would count as reaching inside the design.
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v", "tb/carry_record_check.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"

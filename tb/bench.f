@@ -23,6 +23,8 @@ rtl/sram_sp_256x64.sv
 rtl/sync_cell.sv
 views/channel_pll_model.sv
 views/fakeregfile_128x64.sv
+tb/carry_record_pkg.sv
 model/sst_model.sv
 tb/sst_stimulus_pkg.sv
 tb/kanpur_sst_tb.sv
+tb/carry_record_check.sv

@@ -268,6 +268,10 @@ module kanpur_sst_tb;
       send_queue[lane].push_back(items[i]);
   endfunction
 
+  // carry records are judged once the core reset has acted
+  always @(core_flush)
+    carry_record_pkg::records_open = !core_flush;
+
   function bit front_end_idle();
     return send_queue[0].size() == 0 && send_queue[1].size() == 0 && in_valid_drive == 2'b00;
   endfunction
@@ -880,7 +884,7 @@ module kanpur_sst_tb;
   task automatic finish_run();
     $display("%0t outputs checked: lane 0 %0d, lane 1 %0d; inputs accepted: lane 0 %0d, lane 1 %0d; outputs dropped by resets: %0d",
              $time, delivered[0], delivered[1], accepted[0], accepted[1], flushed_outputs);
-    if (errors == 0)
+    if (errors == 0 && carry_record_pkg::record_failures == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
@@ -1953,6 +1957,7 @@ module kanpur_sst_tb;
     wait_drain("end of run");
     if (model.pending_items() != 0)
       report_error($sformatf("%0d items still waiting in the model", model.pending_items()));
+    carry_record_pkg::close_records();
     finish_run();
   end
 
