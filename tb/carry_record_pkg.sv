@@ -67,7 +67,7 @@ package carry_record_pkg;
   endfunction
 
   function automatic string record_text(logic [127:0] record);
-    return $sformatf("tag %h flags %b y_bottom %0d bottom %h %h slopes %h %h zero %h",
+    return $sformatf("tag %h flags %h y_bottom %h bottom %h %h slopes %h %h zero %h",
                      record[127:112], record[111:108], record[107:92], record[91:73],
                      record[72:54], record[53:38], record[37:22], record[21:0]);
   endfunction
@@ -341,7 +341,7 @@ package carry_record_pkg;
       seen   = field_of(record, field);
       wanted = field_of(expected_records[best].record, field);
       if (seen !== wanted) begin
-        record_failure($sformatf("%s: %s is %0h, expected %0h (%s)", place, field_name(field), seen, wanted,
+        record_failure($sformatf("%s: %s is 'h%0h, expected 'h%0h (%s)", place, field_name(field), seen, wanted,
                                  record_text(expected_records[best].record)));
         expected_records.delete(best);
         return;
