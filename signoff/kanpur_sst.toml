@@ -378,8 +378,9 @@ reason = "a chain end carries no functional data outside shift mode; in shift ev
 # ======================================================================
 
 # Each fault damages a built file of the copy, or patches its RTL, and
-# runs one own check through tests/faults/faults.mk on two threads. make
-# takes place.odb as made (-o), so that no layout stage reruns in the copy.
+# runs one own check through tests/faults/faults.mk on two threads, or
+# fails a sign-off check. make takes place.odb as made (-o), so that no
+# layout stage reruns in the copy.
 
 [[fault]]
 name    = "floorplan_macro_in_pll_halo"
@@ -394,6 +395,14 @@ name    = "xstate_bvalid_without_reset"
 patch   = "tests/faults/bvalid_without_reset.patch"
 command = "make -f Makefile -f tests/faults/faults.mk xstate-check"
 says    = "FAIL: unknown control outputs in mode func bypass shift"
+release = true
+
+# A wrong field in the stored carry records reaches no output, so only the
+# testbench's record check at the carry macros fails the bench on it.
+[[fault]]
+name    = "bench_record_y_bottom"
+patch   = "tests/faults/record_y_bottom.patch"
+fails   = "bench"
 release = true
 
 # The chain list is traced before the damage, so it still gives the
