@@ -221,3 +221,33 @@ clock structure or the constraints, not a limit or a measuring point.
      - The five exceptions are removed, and hold repair and sign-off time
        those paths in both modes.
      - sign-off slack (bypass, shift), run 10
+
+4 Release findings
+==================
+
+The mutants check of the release 1.0 sign-off run left one mutant alive. The
+case below stands in release 1.0.1, whose RTL is that of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The stored slopes serve no output. Bit 1 of ``slope_right`` stuck at 0
+       in the clip lane changes only bit 23 of the carry record, in the low
+       macro of a way. The lookup reads back only the tag and the two
+       crossings, so no port shows the change. The input flags and y_bottom
+       of the record are never read either.
+     - low
+     - No fix in release 1.0.1, because the RTL is frozen at ``e455388``. The
+       testbench compares every record written with the model's record at
+       the macro pins, which catches the mutant. A later functional release
+       would either rebuild the continuing piece from its record, which
+       needs these fields, or drop them. Tag and crossings alone take 54
+       bits, so a way would then fit one ``fakeram_256x64`` instead of two.
+     - every run with carries, ``+test=seams`` for the mutant

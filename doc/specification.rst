@@ -98,6 +98,13 @@ Bits       Field
 21:0       zero
 =========  ====================================================
 
+The lookup reads back only the tag and the two crossings. The input flags,
+y_bottom and both slopes complete the record as a description of the piece
+that continues below S, so that the piece could be rebuilt from its record
+alone. No output of this release depends on them. The testbench therefore
+compares every record written to the carry table, both words and every
+field, with the reference model's record at the pins of the macros.
+
 3 Crossing arithmetic
 =====================
 

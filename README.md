@@ -80,7 +80,9 @@ Known weaknesses are listed here, since no check fails on them.
   rasterizer hold on `trap_out0_data` at +6.0 ps in shift at FF, because a
   chip timer cannot take the shared clock-path credit across model arcs.
 * The CI equivalence step runs with free registers (tools/README.rst,
-  section 3), and one mutant of the carry record's slope bits survives,
+  section 3). The carry record's slopes, y_bottom and input flags are
+  stored and never read (design review, section 4). The testbench checks
+  every record written at the carry macro pins instead of at the ports,
   since no port shows those bits.
 * The change from bypass back to functional mode with written PLL settings
   is tested in a unit test of the clock block, not by a top-level bench run.
@@ -91,7 +93,7 @@ Known weaknesses are listed here, since no check fails on them.
 |---------------|----------|
 | `rtl/`        | SystemVerilog RTL, one module per file, top `kanpur_sst` |
 | `model/`      | bit-accurate reference model used by the testbench |
-| `tb/`         | self-checking top-level testbench (twelve runs) |
+| `tb/`         | self-checking top-level testbench (twelve runs) with a check of every carry record at the macro pins |
 | `views/`      | PLL abstract, Liberty views and simulation model; register-file model |
 | `constraints/`| one SDC per mode (func, bypass, shift) and the shared files |
 | `flow/`       | floorplan, grid, scan, placement, clock tree, routing and ECO scripts |
