@@ -7,9 +7,22 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func bypass shift
 FINAL_DB        := $(BUILD_DIR)/finish.odb
 
-# The models and clock figures are timed on the sign-off run's
-# extraction of the same layout.
-MODEL_SPEF_DIR  ?= build/signoff/$(DESIGN)/parasitics
+# The models and clock figures are timed on the sign-off extraction of
+# the same layout, from a run of that check alone in a folder of its own,
+# which later sign-off runs leave in place.
+EXTRACTION_DIR  := build/signoff_extraction
+MODEL_SPEF_DIR  ?= $(EXTRACTION_DIR)/parasitics
+
+# ======================================================================
+# Sign-off extraction
+# ======================================================================
+
+$(foreach corner,SS TT FF,$(MODEL_SPEF_DIR)/$(corner).spef) &: $(FINAL_DB)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics --out $(EXTRACTION_DIR)
+
+# The whole sign-off run compares the committed views with these, so
+# make signoff builds them first.
+signoff: handoff
 
 # ======================================================================
 # Typical corner
@@ -68,11 +81,12 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(FINAL_DB) flow/writ
 	HANDOFF_CORNER=ss $(call run_router,flow/write_abstract.tcl,$(LOG_DIR)/handoff_abstract.log)
 
 # The parasitics handed over are those of the sign-off extraction, which
-# the models and the budget registers are timed with.
+# the models and the budget registers are timed with. Their date line is
+# emptied, so that a rebuild of the same layout gives the same file.
 define handoff_spef
 $(HANDOFF_DIR)/$(DESIGN)_$(1).spef: $(call signoff_spef,$(1))
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	sed -e '1,10s/^\*DATE .*/*DATE ""/' $$< > $$@
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
