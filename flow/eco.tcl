@@ -41,6 +41,12 @@ puts "eco: setup $setup_slack ps, hold $hold_slack ps on extracted wires"
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   file copy -force $build_dir/route.odb $build_dir/eco.odb
   file copy -force $build_dir/route.def $build_dir/eco.def
+
+  # A copy keeps the routed database's date, which would leave it older
+  # than the stage's stamp and make the stage run again at every make.
+  foreach copy [list $build_dir/eco.odb $build_dir/eco.def] {
+    file mtime $copy [clock seconds]
+  }
   report_stage eco
 } else {
   repair_routed_timing \
