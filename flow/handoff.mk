@@ -165,6 +165,17 @@ handoff-sums: $(addprefix $(HANDOFF_DIR)/,$(BUILD_PRODUCTS))
 	done | tee reports/build_products.txt
 
 # ======================================================================
+# Release run
+# ======================================================================
+
+# The release run writes a folder of its own. The planted IR fault damages
+# the report of the whole sign-off run in its copy of the project, and a
+# release run in the same folder would have emptied it first.
+.PHONY: release
+release: handoff
+	$(SIGNOFF) run signoff/$(DESIGN).toml --release --out build/signoff_release
+
+# ======================================================================
 # Eight-copy test top
 # ======================================================================
 

@@ -505,11 +505,14 @@ says    = "FAIL aspect"
 needs   = ["build/kanpur_sst/place.def"]
 release = true
 
+# The IR fault damages the report of the whole sign-off run, so the
+# release run writes a folder of its own (make release).
 [[fault]]
 name    = "ir_pll_drop_raised"
 build   = "python3 tests/faults/raise_ir_drop.py"
 command = "make -f Makefile -f tests/faults/faults.mk ir_check"
 says    = "FAIL ir_drop VDD_PLL"
+needs   = ["build/signoff/kanpur_sst/report.json"]
 release = true
 
 [[fault]]
