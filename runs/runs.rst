@@ -32,6 +32,7 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 13    own checks on bad inputs    8 of 8 fail  n/a       n/a        n/a       n/a       n/a    n/a        `13`_
 14    release 1.0 on run 10       passed       +28.4     0          +2.1      0         0      24,763     `14`_
 15    power and drop, PLL once    power, ir    n/a       n/a        n/a       n/a       n/a    n/a        `15`_
+16    release 1.0.1, clean        passed       +28.4     0          +2.1      0         0      24,763     `16`_
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 
 .. _01: run01_first_synthesis.rst
@@ -48,3 +49,4 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 .. _13: run13_check_faults.rst
 .. _14: run14_release.rst
 .. _15: run15_pll_power_once.rst
+.. _16: run16_release_1_0_1.rst
