@@ -29,6 +29,7 @@ Run    Made                                                           Record
 12     method of the abstract and netlist views and their             Run 12: abstract at an eight-copy top
        eight-copy top
 15     power and static drop with the PLL counted once                Run 15: power and drop, PLL counted once
+16     release 1.0.1: clean rebuild, sign-off and release runs        Run 16: release 1.0.1
 =====  =============================================================  ==============================================
 
 Runs 11 and 12 first read the layout of run 08 and describe how the views and
@@ -469,21 +470,25 @@ VDD_PLL    the PLL                 0.61% (3.81 mV)     ``u_pll`` (21.088, 13.604
 ========================
 
 The current status of the block stands in the status section of the
-project's README. The sign-off figures are given below, with timing in ps,
-and every timing figure is an estimate.
+project's README. The sign-off figures of release 1.0.1 are given below,
+with timing in ps, and every timing figure is an estimate. Run 16 rebuilt
+the run 10 layout unchanged, so its timing figures equal run 10's.
 
 ============================================  ==================================  ===
 Figure                                        Value                               Run
 ============================================  ==================================  ===
-whole sign-off run                            SIGNOFF PASS, 28 checks passed      10
-setup slack, func, SS, TT, FF                 +28.4, +189.6, +245.2               10
-setup slack, bypass, SS, TT, FF               +764.1, +800.4, +820.1              10
-setup slack, shift, SS, TT, FF                +3,483.5, +3,655.7, +3,753.2        10
-hold slack, func and bypass, SS, TT, FF       +28.1, +13.2, +2.1                  10
-hold slack, shift, SS, TT, FF                 +14.6, +12.0, +2.1                  10
-router violations and judged DRC markers      0 and 0                             10
-DRC deck windows run                          96 of 480                           10
-own checks                                    every one passed                    10
+whole sign-off run                            SIGNOFF PASS, 30 checks passed      16
+release run                                   SIGNOFF PASS, 31 checks passed      16
+committed views equal to the build            14 of 14                            16
+planted faults caught                         9 of 9                              16
+setup slack, func, SS, TT, FF                 +28.4, +189.6, +245.2               16
+setup slack, bypass, SS, TT, FF               +764.1, +800.4, +820.1              16
+setup slack, shift, SS, TT, FF                +3,483.5, +3,655.7, +3,753.2        16
+hold slack, func and bypass, SS, TT, FF       +28.1, +13.2, +2.1                  16
+hold slack, shift, SS, TT, FF                 +14.6, +12.0, +2.1                  16
+router violations and judged DRC markers      0 and 0                             16
+DRC deck windows run                          96 of 480                           16
+own checks                                    every one passed                    16
 ============================================  ==================================  ===
 
 Run 10 was built under the present constraints, which hold no exceptions on
@@ -491,13 +496,15 @@ the synchronizer first stages, so the bypass and shift views come from the
 constraints that the layout was repaired under. The release and the items
 that stay open are listed below.
 
-* Release 1.0 (run 14) reran every check on the run 10 layout with the
-  release bars, compared the figures with the sign-off record of run 10 and
-  planted the eight faults of the own checks, and passed. What follows stays
-  open after it.
+* Release 1.0.1 (run 16) rebuilt the block and its views from a clean
+  checkout, reran every check with the release bars, compared the committed
+  views and the figures of ``runs/signoff.csv`` with the build, and planted
+  the nine faults of the own checks and the testbench, and passed. What
+  follows stays open after it.
 * The worst hold slack is +2.1 ps at FF, and the test top reads the hold into
   the rasterizer at +6.0 ps in shift at FF (section 8).
 * The kit has no antenna rules. The drop is static, and the power leaves out
   glitches, because its activity comes from a simulation without delays.
 * The models were not read in another timer and the TT models not at the
-  test top, and the flat copies ran for func at SS only.
+  test top, and the flat copies ran for func at SS only. The test top was not
+  run again for release 1.0.1.
