@@ -9,7 +9,17 @@ SHELL        := /bin/bash
 DESIGN       := kanpur_sst
 THREADS      := 8
 
-BUILD_DIR    := build/$(DESIGN)
+# The release outline is the default build; OUTLINE=compact builds the
+# smaller outline in a folder of its own, under its own sign-off name.
+OUTLINE      ?= release
+ifeq ($(filter release compact,$(OUTLINE)),)
+$(error OUTLINE is release or compact, not $(OUTLINE))
+endif
+OUT_SUFFIX   := $(if $(filter-out release,$(OUTLINE)),-$(OUTLINE))
+SIGNOFF_NAME := $(DESIGN)$(OUT_SUFFIX)
+SIGNOFF_RUN   = $(SIGNOFF) run signoff/$(DESIGN).toml -D outline=$(OUTLINE)
+
+BUILD_DIR    := build/$(SIGNOFF_NAME)
 REPORT_DIR   := $(BUILD_DIR)/reports
 LOG_DIR      := $(BUILD_DIR)/logs
 
@@ -66,7 +76,7 @@ SYNTH_RTL    := $(filter-out %/channel_pll.sv,$(RTL_FILES))
 SDC_FUNC     ?= constraints/$(DESIGN)_func.sdc
 SDC_HELPER_DIR := /opt/signoff
 
-export DESIGN THREADS BUILD_DIR REPORT_DIR PLATFORM_DIR TECH_LEF CELL_LEFS \
+export DESIGN OUTLINE THREADS BUILD_DIR REPORT_DIR PLATFORM_DIR TECH_LEF CELL_LEFS \
        MACRO_LEFS CELL_LIBS_SS MACRO_LIBS_SS CELL_LIBS_FF MACRO_LIBS_FF \
        SDC_FUNC SDC_HELPER_DIR
 export RTL_FILES := $(SYNTH_RTL)
@@ -164,7 +174,7 @@ place-gate: $(BUILD_DIR)/place.odb
 ci-flow: place place-gate check-floorplan
 
 early: $(BUILD_DIR)/place.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
+	$(SIGNOFF_RUN) --early $(BUILD_DIR)/place.def
 
 # The whole sign-off run, then every own check; each one runs even when
 # an earlier one fails, and the target fails if any of them did.
@@ -176,7 +186,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: finish
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -195,13 +205,20 @@ include tools/equivalence.mk
 # Continuous integration
 # ======================================================================
 
-.PHONY: ci function-check
+.PHONY: ci ci-compact ci-layout function-check
 
 function-check:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_function$(OUT_SUFFIX)
 
-ci: function-check ci-flow equivalence xstate-check scan-shift-check
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out build/signoff_early
+ci-layout: ci-flow equivalence
+	$(SIGNOFF_RUN) --early $(BUILD_DIR)/place.def --out build/signoff_early$(OUT_SUFFIX)
+
+# The compact outline is built through placement too, with its own
+# floorplan check, equivalence step and early sign-off run.
+ci-compact:
+	$(MAKE) --no-print-directory OUTLINE=compact ci-layout
+
+ci: function-check ci-layout xstate-check scan-shift-check ci-compact
 include scripts/checks_power.mk
 include flow/handoff.mk
 include flow/images.mk

@@ -65,14 +65,20 @@ set die_width   [expr {$die_aspect * $die_height}]
 set die_width   [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height  [expr {ceil($die_height / $row_height) * $row_height}]
 
-# The frozen outline stands; a netlist that no longer fits it at the
+# A frozen outline stands; a netlist that no longer fits it at the
 # starting utilization stops the flow rather than moving the outline.
-lassign $frozen_die frozen_width frozen_height
-if {$die_width > $frozen_width + 0.001 || $die_height > $frozen_height + 0.001} {
-  error [format "the netlist needs %.3f x %.3f um, beyond the frozen outline" $die_width $die_height]
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die frozen_width frozen_height
+  if {$die_width > $frozen_width + 0.001 || $die_height > $frozen_height + 0.001} {
+    error [format "the netlist needs %.3f x %.3f um, beyond the frozen outline" $die_width $die_height]
+  }
+  set die_width   $frozen_width
+  set die_height  $frozen_height
 }
-set die_width   $frozen_width
-set die_height  $frozen_height
+if {$die_width * $die_height > $die_area_bound} {
+  error [format "the %s outline of %.1f um2 exceeds its bound of %.1f um2" \
+           $outline [expr {$die_width * $die_height}] $die_area_bound]
+}
 set core_right  [expr {$die_width - $core_margin}]
 set core_top    [expr {$die_height - $core_margin}]
 

@@ -10,7 +10,7 @@ FINAL_DB        := $(BUILD_DIR)/finish.odb
 # The models and clock figures are timed on the sign-off extraction of
 # the same layout, from a run of that check alone in a folder of its own,
 # which later sign-off runs leave in place.
-EXTRACTION_DIR  := build/signoff_extraction
+EXTRACTION_DIR  := build/signoff_extraction$(OUT_SUFFIX)
 MODEL_SPEF_DIR  ?= $(EXTRACTION_DIR)/parasitics
 
 # ======================================================================
@@ -18,7 +18,7 @@ MODEL_SPEF_DIR  ?= $(EXTRACTION_DIR)/parasitics
 # ======================================================================
 
 $(foreach corner,SS TT FF,$(MODEL_SPEF_DIR)/$(corner).spef) &: $(FINAL_DB)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics --out $(EXTRACTION_DIR)
+	$(SIGNOFF_RUN) --only parasitics --out $(EXTRACTION_DIR)
 
 # The whole sign-off run compares the committed views with these, so
 # make signoff builds them first.
@@ -140,15 +140,17 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
 # Committed views
 # ======================================================================
 
-# The text views that the chip reads stand in handoff/, and the release
-# run compares each with this build. The chip clock template is written
-# by hand there and only copied into the build.
-COMMITTED_DIR   := handoff
+# The text views that the chip reads stand in handoff/ for the release
+# outline and in handoff/compact/ for the compact one, and the release run
+# compares each with this build. The chip clock template serves both
+# outlines. It is written by hand in handoff/ and only copied into the
+# build.
+COMMITTED_DIR   := handoff$(if $(OUT_SUFFIX),/$(OUTLINE))
 GENERATED_VIEWS := $(DESIGN).lef $(foreach name,$(MODEL_NAMES),$(name).lib) \
                    $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
 BUILD_PRODUCTS  := $(DESIGN).gds $(DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef)
 
-$(HANDOFF_DIR)/$(DESIGN)_chip.sdc: $(COMMITTED_DIR)/$(DESIGN)_chip.sdc
+$(HANDOFF_DIR)/$(DESIGN)_chip.sdc: handoff/$(DESIGN)_chip.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -173,7 +175,7 @@ handoff-sums: $(addprefix $(HANDOFF_DIR)/,$(BUILD_PRODUCTS))
 # release run in the same folder would have emptied it first.
 .PHONY: release
 release: handoff
-	$(SIGNOFF) run signoff/$(DESIGN).toml --release --out build/signoff_release
+	$(SIGNOFF_RUN) --release --out build/signoff_release$(OUT_SUFFIX)
 
 # ======================================================================
 # Eight-copy test top

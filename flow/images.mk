@@ -12,8 +12,8 @@ CLOCK_PICTURE := $(BUILD_DIR)/clock_trees.png
 
 # The layout picture comes from the finish rule of the Makefile.
 images: $(BUILD_DIR)/final.png $(CLOCK_PICTURE)
-	cp $(BUILD_DIR)/final.png runs/$(DESIGN)_layout.png
-	cp $(CLOCK_PICTURE) runs/$(DESIGN)_clock_trees.png
+	cp $(BUILD_DIR)/final.png runs/$(SIGNOFF_NAME)_layout.png
+	cp $(CLOCK_PICTURE) runs/$(SIGNOFF_NAME)_clock_trees.png
 
 $(CLOCK_PICTURE): $(BUILD_DIR)/finish.odb flow/image.tcl flow/clock_image.tcl
 	@mkdir -p $(LOG_DIR)

@@ -6,14 +6,30 @@
 # Floorplan
 # ======================================================================
 
-set core_utilization    0.53
 set die_aspect          1.2
 set core_min_height     172.0
 set core_margin         1.08
-
-# Outline frozen at RTL freeze, from the first synthesis of the frozen RTL
-set frozen_die          {232.956 194.130}
 set site_name           asap7sc7p5t
+
+# The release outline was frozen at RTL freeze from the first synthesis
+# of the frozen RTL. The compact outline is derived from the netlist at
+# each build and must stay within its area bound.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "release"}]
+switch -- $outline {
+  release {
+    set core_utilization 0.53
+    set frozen_die       {232.956 194.130}
+    set die_area_bound   45224.0
+  }
+  compact {
+    set core_utilization 0.62
+    set frozen_die       {}
+    set die_area_bound   38800.0
+  }
+  default {
+    error "unknown outline $outline"
+  }
+}
 
 # ======================================================================
 # Macros

@@ -26,7 +26,13 @@ proc near {a b tolerance} {
 # Targets of the specification
 # ======================================================================
 
-set target_utilization 0.53
+# Starting utilization and die area bound of each outline
+set outline_targets {
+  release {0.53 45224.0}
+  compact {0.62 38800.0}
+}
+set check_outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "release"}]
+lassign [dict get $outline_targets $check_outline] target_utilization target_die_area
 set target_aspect      1.2
 set target_min_height  172.0
 set target_halo        5.0
@@ -37,7 +43,7 @@ set target_top_layer   M7
 set tolerance          0.1
 
 proc check_all {} {
-  global target_utilization target_aspect target_min_height target_halo \
+  global target_utilization target_die_area target_aspect target_min_height target_halo \
          target_keepout target_channel target_chains target_top_layer tolerance
 
   # ====================================================================
@@ -81,6 +87,9 @@ proc check_all {} {
   result [near $aspect $target_aspect 0.01] die.aspect [format "%.4f (%.3f x %.3f um)" \
     $aspect [um [$die dx]] [um [$die dy]]]
   result [expr {[um [$core dy]] >= $target_min_height}] core.height [format "%.3f um" [um [$core dy]]]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  result [expr {$die_area <= $target_die_area}] die.area \
+    [format "%.1f um2 (at most %.0f um2)" $die_area $target_die_area]
 
   set pll ""
   set cell_area 0.0
@@ -105,7 +114,7 @@ proc check_all {} {
   set pll_area [expr {([um [$pll_box getDX]] + $target_halo) * ([um [$pll_box getDY]] + $target_halo)}]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {($cell_area + $macro_area + $pll_area) / $core_area}]
-  result [expr {$utilization >= $target_utilization - 0.01 && $utilization <= 0.65}] utilization \
+  result [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + 0.12}] utilization \
     [format "%.1f%% (cells %.0f, macros %.0f, PLL with halo %.0f, core %.0f um2)" \
        [expr {100 * $utilization}] $cell_area $macro_area $pll_area $core_area]
 

@@ -4,7 +4,7 @@
 
 .PHONY: clock_tree_check slvt_share utilization_check ir_check vddpll_isolation
 
-SIGNOFF_DIR    = build/signoff/$(DESIGN)
+SIGNOFF_DIR    = build/signoff/$(SIGNOFF_NAME)
 CHECK_LEFS     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # The latest layout of each kind is checked unless one is named.

@@ -4,11 +4,16 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import os
 import pathlib
 import re
 import sys
 
-TARGET_UTILIZATION_PCT = 53.0
+# Starting utilization and die area bound of each outline
+OUTLINES = {
+    "release": (53.0, 45224.0),
+    "compact": (62.0, 38800.0),
+}
 UTILIZATION_BAND_PCT = 2.0
 TARGET_ASPECT = 1.2
 ASPECT_TOLERANCE = 0.01
@@ -78,7 +83,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="placed DEF")
     parser.add_argument("lefs", nargs="+", help="technology, cell and macro LEF files")
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE", "release"), choices=sorted(OUTLINES))
     arguments = parser.parse_args()
+    target_pct, area_bound = OUTLINES[arguments.outline]
 
     path = pathlib.Path(arguments.layout)
     if not path.is_file():
@@ -143,24 +150,29 @@ def main():
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     aspect = die_width / die_height
 
-    print(f"note utilization_check: {path}, {placed} placed and {unplaced} unplaced instances")
+    print(f"note utilization_check: {arguments.outline} outline, {path}, {placed} placed and {unplaced} unplaced instances")
     print(f"note utilization_check: die {die_width:.3f} x {die_height:.3f} um, "
           f"core {right - left:.3f} x {top - bottom:.3f} um = {core_area:.1f} um2")
     print(f"note utilization_check: cells {cell_area:.1f} um2, taps {tap_area:.1f} um2, "
           f"macros {macro_area:.1f} um2, PLL with halo {pll_area:.1f} um2")
 
     failures = 0
-    if abs(utilization - TARGET_UTILIZATION_PCT) <= UTILIZATION_BAND_PCT and unplaced == 0:
+    if abs(utilization - target_pct) <= UTILIZATION_BAND_PCT and unplaced == 0:
         verdict = "PASS"
     else:
         verdict = "FAIL"
         failures += 1
-    print(f"{verdict} utilization: {utilization:.2f}% (target {TARGET_UTILIZATION_PCT:.0f}% "
+    print(f"{verdict} utilization: {utilization:.2f}% (target {target_pct:.0f}% "
           f"+/- {UTILIZATION_BAND_PCT:.0f} points, {unplaced} unplaced)")
 
     verdict = "PASS" if abs(aspect / TARGET_ASPECT - 1.0) <= ASPECT_TOLERANCE else "FAIL"
     failures += verdict == "FAIL"
     print(f"{verdict} aspect: {aspect:.4f}:1 (target {TARGET_ASPECT}:1 within {100 * ASPECT_TOLERANCE:.0f}%)")
+
+    die_area = die_width * die_height
+    verdict = "PASS" if die_area <= area_bound else "FAIL"
+    failures += verdict == "FAIL"
+    print(f"{verdict} die_area: {die_area:.1f} um2 (at most {area_bound:.0f} um2)")
     return 1 if failures else 0
 
 

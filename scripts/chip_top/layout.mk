@@ -2,8 +2,8 @@
 # layout.mk : eight-copy test top of the block abstract
 # ----------------------------------------------------------------------
 
-CHIP_TOP_DIR     := build/chip_top
-CHIP_TOP_SOURCE  ?= build/$(DESIGN)
+CHIP_TOP_DIR     := build/chip_top$(OUT_SUFFIX)
+CHIP_TOP_SOURCE  ?= $(BUILD_DIR)
 CHIP_TOP_THREADS ?= 3
 
 CHIP_TOP_BLOCK   := $(CHIP_TOP_DIR)/block

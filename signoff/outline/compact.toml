@@ -1,0 +1,356 @@
+# ----------------------------------------------------------------------
+# compact.toml : built files, feed points and views of the compact outline
+# ----------------------------------------------------------------------
+
+name = "kanpur_sst-compact"
+
+# ======================================================================
+# Outline bound
+# ======================================================================
+
+# The compact outline is derived from the netlist at 62% starting
+# utilization and 1.2:1, and must stay within this area.
+[[goal]]
+figure = "die_area_um2"
+max    = 38800
+
+# ======================================================================
+# Built files
+# ======================================================================
+
+[files]
+synth = "build/kanpur_sst-compact/synth.v"
+def   = "build/kanpur_sst-compact/final.def"
+gds   = "build/kanpur_sst-compact/final.gds"
+
+# ======================================================================
+# Power and static drop
+# ======================================================================
+
+# The workload run's steady window, from the figures that the testbench
+# prints. The slow corner and the macro powers stand in the limits.
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
+
+# Feed points written by scripts/bump_sites.py from the routed DEF:
+# 50 um bumps on each net, 16 um pads as 5 points along the M9 strap under each.
+sources.VDD = [
+  # pad at (102.338, 17.580)
+  ["M9",  102.338,   11.180],
+  ["M9",  102.338,   14.380],
+  ["M9",  102.338,   17.580],
+  ["M9",  102.338,   20.780],
+  ["M9",  102.338,   23.980],
+  # pad at (152.338, 17.580)
+  ["M9",  152.338,   11.180],
+  ["M9",  152.338,   14.380],
+  ["M9",  152.338,   17.580],
+  ["M9",  152.338,   20.780],
+  ["M9",  152.338,   23.980],
+  # pad at (202.338, 17.580)
+  ["M9",  202.338,   11.180],
+  ["M9",  202.338,   14.380],
+  ["M9",  202.338,   17.580],
+  ["M9",  202.338,   20.780],
+  ["M9",  202.338,   23.980],
+  # pad at (52.338, 67.580)
+  ["M9",   52.338,   61.180],
+  ["M9",   52.338,   64.380],
+  ["M9",   52.338,   67.580],
+  ["M9",   52.338,   70.780],
+  ["M9",   52.338,   73.980],
+  # pad at (102.338, 67.580)
+  ["M9",  102.338,   61.180],
+  ["M9",  102.338,   64.380],
+  ["M9",  102.338,   67.580],
+  ["M9",  102.338,   70.780],
+  ["M9",  102.338,   73.980],
+  # pad at (152.338, 67.580)
+  ["M9",  152.338,   61.180],
+  ["M9",  152.338,   64.380],
+  ["M9",  152.338,   67.580],
+  ["M9",  152.338,   70.780],
+  ["M9",  152.338,   73.980],
+  # pad at (202.338, 67.580)
+  ["M9",  202.338,   61.180],
+  ["M9",  202.338,   64.380],
+  ["M9",  202.338,   67.580],
+  ["M9",  202.338,   70.780],
+  ["M9",  202.338,   73.980],
+  # pad at (52.338, 117.580)
+  ["M9",   52.338,  111.180],
+  ["M9",   52.338,  114.380],
+  ["M9",   52.338,  117.580],
+  ["M9",   52.338,  120.780],
+  ["M9",   52.338,  123.980],
+  # pad at (102.338, 117.580)
+  ["M9",  102.338,  111.180],
+  ["M9",  102.338,  114.380],
+  ["M9",  102.338,  117.580],
+  ["M9",  102.338,  120.780],
+  ["M9",  102.338,  123.980],
+  # pad at (152.338, 117.580)
+  ["M9",  152.338,  111.180],
+  ["M9",  152.338,  114.380],
+  ["M9",  152.338,  117.580],
+  ["M9",  152.338,  120.780],
+  ["M9",  152.338,  123.980],
+  # pad at (202.338, 117.580)
+  ["M9",  202.338,  111.180],
+  ["M9",  202.338,  114.380],
+  ["M9",  202.338,  117.580],
+  ["M9",  202.338,  120.780],
+  ["M9",  202.338,  123.980],
+  # pad at (52.338, 167.580)
+  ["M9",   52.338,  161.180],
+  ["M9",   52.338,  164.380],
+  ["M9",   52.338,  167.580],
+  ["M9",   52.338,  170.780],
+  ["M9",   52.338,  173.980],
+  # pad at (102.338, 167.580)
+  ["M9",  102.338,  161.180],
+  ["M9",  102.338,  164.380],
+  ["M9",  102.338,  167.580],
+  ["M9",  102.338,  170.780],
+  ["M9",  102.338,  173.980],
+  # pad at (152.338, 167.580)
+  ["M9",  152.338,  161.180],
+  ["M9",  152.338,  164.380],
+  ["M9",  152.338,  167.580],
+  ["M9",  152.338,  170.780],
+  ["M9",  152.338,  173.980],
+  # pad at (202.338, 167.580)
+  ["M9",  202.338,  161.180],
+  ["M9",  202.338,  164.380],
+  ["M9",  202.338,  167.580],
+  ["M9",  202.338,  170.780],
+  ["M9",  202.338,  173.980],
+]
+sources.VSS = [
+  # pad at (21.088, 34.390)
+  ["M9",   21.088,   27.990],
+  ["M9",   21.088,   31.190],
+  ["M9",   21.088,   34.390],
+  ["M9",   21.088,   37.590],
+  ["M9",   21.088,   40.790],
+  # pad at (46.088, 42.580)
+  ["M9",   46.088,   39.380],
+  ["M9",   46.088,   42.580],
+  ["M9",   46.088,   45.780],
+  ["M9",   46.088,   48.980],
+  # pad at (96.088, 42.580)
+  ["M9",   96.088,   36.180],
+  ["M9",   96.088,   39.380],
+  ["M9",   96.088,   42.580],
+  ["M9",   96.088,   45.780],
+  ["M9",   96.088,   48.980],
+  # pad at (146.088, 42.580)
+  ["M9",  146.088,   36.180],
+  ["M9",  146.088,   39.380],
+  ["M9",  146.088,   42.580],
+  ["M9",  146.088,   45.780],
+  ["M9",  146.088,   48.980],
+  # pad at (196.088, 42.580)
+  ["M9",  196.088,   36.180],
+  ["M9",  196.088,   39.380],
+  ["M9",  196.088,   42.580],
+  ["M9",  196.088,   45.780],
+  ["M9",  196.088,   48.980],
+  # pad at (46.088, 92.580)
+  ["M9",   46.088,   86.180],
+  ["M9",   46.088,   89.380],
+  ["M9",   46.088,   92.580],
+  ["M9",   46.088,   95.780],
+  ["M9",   46.088,   98.980],
+  # pad at (96.088, 92.580)
+  ["M9",   96.088,   86.180],
+  ["M9",   96.088,   89.380],
+  ["M9",   96.088,   92.580],
+  ["M9",   96.088,   95.780],
+  ["M9",   96.088,   98.980],
+  # pad at (146.088, 92.580)
+  ["M9",  146.088,   86.180],
+  ["M9",  146.088,   89.380],
+  ["M9",  146.088,   92.580],
+  ["M9",  146.088,   95.780],
+  ["M9",  146.088,   98.980],
+  # pad at (196.088, 92.580)
+  ["M9",  196.088,   86.180],
+  ["M9",  196.088,   89.380],
+  ["M9",  196.088,   92.580],
+  ["M9",  196.088,   95.780],
+  ["M9",  196.088,   98.980],
+  # pad at (46.088, 142.580)
+  ["M9",   46.088,  136.180],
+  ["M9",   46.088,  139.380],
+  ["M9",   46.088,  142.580],
+  ["M9",   46.088,  145.780],
+  ["M9",   46.088,  148.980],
+  # pad at (96.088, 142.580)
+  ["M9",   96.088,  136.180],
+  ["M9",   96.088,  139.380],
+  ["M9",   96.088,  142.580],
+  ["M9",   96.088,  145.780],
+  ["M9",   96.088,  148.980],
+  # pad at (146.088, 142.580)
+  ["M9",  146.088,  136.180],
+  ["M9",  146.088,  139.380],
+  ["M9",  146.088,  142.580],
+  ["M9",  146.088,  145.780],
+  ["M9",  146.088,  148.980],
+  # pad at (196.088, 142.580)
+  ["M9",  196.088,  136.180],
+  ["M9",  196.088,  139.380],
+  ["M9",  196.088,  142.580],
+  ["M9",  196.088,  145.780],
+  ["M9",  196.088,  148.980],
+]
+sources.VDD_PLL = [
+  # pad at (9.088, 13.604)
+  ["M9",    9.088,    7.204],
+  ["M9",    9.088,   10.404],
+  ["M9",    9.088,   13.604],
+  ["M9",    9.088,   16.804],
+  ["M9",    9.088,   20.004],
+  # pad at (33.088, 13.604)
+  ["M9",   33.088,    7.204],
+  ["M9",   33.088,   10.404],
+  ["M9",   33.088,   13.604],
+  ["M9",   33.088,   16.804],
+  ["M9",   33.088,   20.004],
+]
+
+# ======================================================================
+# Committed hand-off views
+# ======================================================================
+
+# make handoff builds each from the final layout and the sign-off
+# extraction (the chip clock template of both outlines is copied), and
+# the release run compares the committed copy with it.
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst.lef"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst.lef"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_ss.lib"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_tt.lib"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_ff.lib"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_bypass_ss.lib"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_bypass_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_bypass_tt.lib"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_bypass_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_bypass_ff.lib"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_bypass_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_shift_ss.lib"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_shift_tt.lib"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_shift_ff.lib"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_shift_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_func.sdc"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_bypass.sdc"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_bypass.sdc"
+
+[[rebuilt]]
+committed = "handoff/compact/kanpur_sst_shift.sdc"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_chip.sdc"
+built     = "build/kanpur_sst-compact/handoff/kanpur_sst_chip.sdc"
+
+# ======================================================================
+# Faults in the own checks of the layout
+# ======================================================================
+
+# Each fault damages a built file of the copy and runs one own check
+# through tests/faults/faults.mk on two threads. make takes place.odb as
+# made (-o), so that no layout stage reruns in the copy.
+
+[[fault]]
+name    = "floorplan_macro_in_pll_halo"
+build   = "python3 tests/faults/macro_in_pll_halo.py build/kanpur_sst-compact/place.def"
+command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk check-floorplan -o build/kanpur_sst-compact/place.odb || { grep '^FAIL' build/kanpur_sst-compact/logs/check_floorplan.log; false; }"
+says    = "FAIL macro.buffer_above_pll"
+needs   = ["build/kanpur_sst-compact/place.def"]
+release = true
+
+# The chain list is traced before the damage, so it still gives the
+# chain its full length.
+[[fault]]
+name    = "scan_shift_input_tied"
+build   = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk build/kanpur_sst-compact/checks_sim/scan/netlist.v -o build/kanpur_sst-compact/place.odb && python3 tests/faults/scan_input_tied.py build/kanpur_sst-compact/checks_sim/scan/netlist.v"
+command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk scan-shift-check -o build/kanpur_sst-compact/place.odb"
+says    = "FAIL: scan shift"
+needs   = ["build/kanpur_sst-compact/place.odb"]
+release = true
+
+[[fault]]
+name    = "clock_tree_weak_buffers"
+build   = "python3 tests/faults/weak_clock_buffers.py build/kanpur_sst-compact/final.def"
+command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk clock_tree_func_fast"
+says    = "FAIL func/fast core insertion"
+needs   = ["build/kanpur_sst-compact/final.def", "build/kanpur_sst-compact/handoff/kanpur_sst_ff.spef"]
+release = true
+
+[[fault]]
+name    = "slvt_every_cell"
+build   = "python3 tests/faults/slvt_cells.py build/kanpur_sst-compact/final.def"
+command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk slvt_share"
+says    = "FAIL slvt_share"
+needs   = ["build/kanpur_sst-compact/final.def"]
+release = true
+
+[[fault]]
+name    = "utilization_wide_die"
+build   = "python3 tests/faults/wide_die.py build/kanpur_sst-compact/place.def"
+command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk utilization_check"
+says    = "FAIL aspect"
+needs   = ["build/kanpur_sst-compact/place.def"]
+release = true
+
+# The IR fault damages the report of the whole sign-off run, so the
+# release run writes a folder of its own (make release).
+[[fault]]
+name    = "ir_pll_drop_raised"
+build   = "python3 tests/faults/raise_ir_drop.py build/signoff/kanpur_sst-compact/report.json"
+command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk ir_check"
+says    = "FAIL ir_drop VDD_PLL"
+needs   = ["build/signoff/kanpur_sst-compact/report.json"]
+release = true
+
+[[fault]]
+name    = "vddpll_joined_to_vdd"
+build   = "python3 tests/faults/vdd_pll_joined.py build/kanpur_sst-compact/final.def"
+command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk vddpll_isolation"
+says    = "FAIL shapes.no_contact"
+needs   = ["build/kanpur_sst-compact/final.def"]
+release = true
