@@ -439,6 +439,10 @@ proc hang_on_tree {iterm taps target reach name} {
     if {[lindex $tap 3] >= $target} { continue }
     set tap
   }]
+  set ranked_all [lsort -integer -index 4 [lmap tap $taps {
+    lassign $tap net tx ty at
+    list $net $tx $ty $at [expr {abs($tx - $px) + abs($ty - $py)}]
+  }]]
   set near [lsort -unique -index 0 [concat \
     [lrange $ranked 0 [expr {$::sram_tap_choices - 1}]] \
     [lrange $early 0 [expr {$::sram_tap_choices - 1}]]]]
@@ -472,8 +476,30 @@ proc hang_on_tree {iterm taps target reach name} {
         set best_at $tap_at
       }
     }
-    $input connect $best
+    # Where even the best tap leaves the pin far too late, the chain costs
+    # more than the early leaves gain, as beside a crowded channel. The
+    # nearest taps that lead the target by that cost are tried as well.
     set step [expr {($target - $best_gap - $best_at) / $depth}]
+    if {$depth == 1 && $best_gap < -$::sram_late_retry} {
+      set earlier [lmap tap $ranked_all {
+        if {[lindex $tap 3] > $target - $step} { continue }
+        set tap
+      }]
+      foreach tap [lrange $earlier 0 [expr {$::sram_tap_choices - 1}]] {
+        lassign $tap tap_net tx ty tap_at
+        $input connect $tap_net
+        estimate_parasitics -placement
+        set gap [expr {$target - [late_arrival $pin core_clk]}]
+        $input disconnect
+        if {abs($gap) < abs($best_gap)} {
+          set best $tap_net
+          set best_gap $gap
+          set best_at $tap_at
+        }
+      }
+      set step [expr {$target - $best_gap - $best_at}]
+    }
+    $input connect $best
     if {$best_gap < 0.6 * $step} {
       break
     }

@@ -61,13 +61,21 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # ======================================================================
 
 # VDD_PLL never meets the core grid: over the PLL and its halo, M8 and M9
-# carry only VDD_PLL and VSS. The PLL ground comes up on one wide M9 strap
-# at the PLL centre, which lands its own VSS bump, and the two VDD_PLL
-# straps 12 um either side of it land the two PLL bumps.
+# carry only VDD_PLL and VSS. The PLL ground comes up on M9 at the PLL
+# centre, under its own VSS bump, and the two VDD_PLL straps 12 um either
+# side of it land the two PLL bumps.
 define_pdn_grid -name pll -voltage_domains CORE -macro \
   -instances $pll_instance -halo [lrepeat 4 $pll_halo]
 set pll_width [expr {([$pll_box xMax] - [$pll_box xMin]) / 1e3}]
-add_pdn_stripe  -grid pll -layer M9 -width 16.0 -pitch 50.0 -offset [expr {$pll_width / 2.0}] -nets {VSS}
+lassign $pll_ground_straps ground_width ground_count
+if {$ground_count == 1} {
+  add_pdn_stripe -grid pll -layer M9 -width $ground_width -pitch 50.0 -offset [expr {$pll_width / 2.0}] -nets {VSS}
+} else {
+  set ground_pitch [expr {$ground_width + 2.0}]
+  add_pdn_stripe -grid pll -layer M9 -width $ground_width -spacing 2.0 -pitch $ground_pitch \
+    -offset [expr {$pll_width / 2.0 - ($ground_count - 1) * $ground_pitch / 2.0}] \
+    -number_of_straps $ground_count -nets {VSS}
+}
 add_pdn_stripe  -grid pll -layer M9 -width  1.6 -pitch 24.0 -offset [expr {$pll_width / 2.0 - 12.0}] \
   -nets {VDD_PLL}
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -12,8 +12,9 @@ set core_margin         1.08
 set site_name           asap7sc7p5t
 
 # The release outline was frozen at RTL freeze from the first synthesis
-# of the frozen RTL. The compact outline is derived from the netlist at
-# each build and must stay within its area bound.
+# of the frozen RTL, and the compact outline at its first build from the
+# same netlist. Each build derives the outline again and stops where the
+# netlist no longer fits the frozen one or its area bound.
 set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "release"}]
 switch -- $outline {
   release {
@@ -23,7 +24,7 @@ switch -- $outline {
   }
   compact {
     set core_utilization 0.62
-    set frozen_die       {}
+    set frozen_die       {215.568 179.820}
     set die_area_bound   38800.0
   }
   default {
@@ -39,6 +40,11 @@ set pll_master          channel_pll
 set pll_instance        u_pll
 set pll_halo            5.0
 set pll_keepout_layers  {M1 M2 M3 M4 M5}
+
+# PLL ground on M9: strap width and count. The release outline keeps its
+# single 16 um strap. The compact outline splits it into straps that stay
+# within the kit's M9 width limit.
+set pll_ground_straps   [expr {$outline eq "release" ? {16.0 1} : {4.0 3}}]
 
 set buffer_master       fakeregfile_128x64
 set buffer_west_gap     10.8
@@ -110,6 +116,7 @@ set trunk_layers            M6:M7
 set sram_clock_pins         {clk wclk rclk}
 set sram_reach              40.0
 set sram_tap_choices        8
+set sram_late_retry         30.0
 set clock_leaf_cell         BUFx4_ASAP7_75t_SL
 set clock_gate_span         30.0
 set clock_gate_least        2
