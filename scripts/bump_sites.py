@@ -97,10 +97,10 @@ def pad_points(strap, centre, column=()):
     return points
 
 
-def pad_inside(die_box, x, y):
-    half = PAD_UM / 2
-    return (die_box[0] + half <= x <= die_box[2] - half
-            and die_box[1] + half <= y <= die_box[3] - half)
+def pad_inside(die_box, x, y, overhang):
+    inset = PAD_UM / 2 - overhang
+    return (die_box[0] + inset <= x <= die_box[2] - inset
+            and die_box[1] + inset <= y <= die_box[3] - inset)
 
 
 def strap_under(straps, x, y):
@@ -117,12 +117,16 @@ def strap_step(positions):
     return max(1, round(BUMP_PITCH_UM / gaps[len(gaps) // 2]))
 
 
-def place_core_bumps(net, straps, die_box, taken, rows=None):
+def place_core_bumps(net, straps, die_box, taken, overhang, rows=None):
     """Pads on every STEP-th vertical top strap of the net, in the phase that
     puts the most pads on the block and farthest from those already placed.
     Without given rows, the rows are the net's own horizontal straps below,
     so that its pads sit over strap crossings."""
-    columns = sorted({s.at for s in straps if s.layer == TOP_LAYER and s.vertical})
+    # Short straps over a macro, such as the split PLL ground, stand off
+    # the core pitch and are left out of the columns.
+    height = die_box[3] - die_box[1]
+    columns = sorted({s.at for s in straps if s.layer == TOP_LAYER and s.vertical
+                      and s.high - s.low >= height / 2})
     if not columns:
         fail(f"{net} has no vertical {TOP_LAYER} straps")
     column_step = strap_step(columns)
@@ -138,7 +142,7 @@ def place_core_bumps(net, straps, die_box, taken, rows=None):
         sites = []
         for x in columns[column_phase::column_step]:
             for y in rows[row_phase::row_step]:
-                if not (strap_under(straps, x, y) and pad_inside(die_box, x, y)):
+                if not (strap_under(straps, x, y) and pad_inside(die_box, x, y, overhang)):
                     continue
                 if all(math.dist((x, y), other) >= MIN_SPACING_UM for other in taken):
                     sites.append((x, y))
@@ -170,12 +174,14 @@ def place_pll_bumps(straps):
 
 def place_pll_ground_bump(straps, pll_bumps):
     """One ground pad on the widest ground strap between the PLL supply
-    straps, as low as the spacing to the PLL supply pads allows."""
+    straps, nearest their middle and lowest over the PLL, as low as the
+    spacing to the PLL supply pads allows."""
     low, high = sorted(x for (x, _), _ in pll_bumps)
     between = [s for s in straps if s.layer == TOP_LAYER and s.vertical and low < s.at < high]
     if not between:
         return None
-    strap = max(between, key=lambda s: (s.width, s.high - s.low))
+    middle = (low + high) / 2
+    strap = max(between, key=lambda s: (s.width, -abs(s.at - middle), -s.low))
     column = [s for s in straps if s.layer == TOP_LAYER and s.vertical and s.at == strap.at]
     y = strap.low
     for (x, py), _ in pll_bumps:
@@ -219,8 +225,12 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF with the power grid")
     parser.add_argument("--vsrc", metavar="DIR", help="also write NET.vsrc source files for analyze_power_grid")
     parser.add_argument("--supply", type=float, default=0.63, help="supply voltage in the source files")
+    parser.add_argument("--overhang", type=float, default=0.0,
+                        help="how far a pad may reach past the die edge, at most half a pad, in um")
     arguments = parser.parse_args()
 
+    if not 0.0 <= arguments.overhang <= PAD_UM / 2:
+        fail(f"an overhang of {arguments.overhang} um leaves the pad centre outside the die")
     if not pathlib.Path(arguments.def_file).is_file():
         fail(f"{arguments.def_file} does not exist")
     die_box, straps = read_def(arguments.def_file, CORE_NETS + (PLL_NET,))
@@ -239,7 +249,7 @@ def main():
     # net's rows lie half a pitch away from them.
     rows = None
     for net in CORE_NETS:
-        all_bumps[net] = place_core_bumps(net, straps[net], die_box, taken, rows)
+        all_bumps[net] = place_core_bumps(net, straps[net], die_box, taken, arguments.overhang, rows)
         if pll_ground and net in GROUND_NETS:
             all_bumps[net].insert(0, pll_ground)
         taken += [site for site, _ in all_bumps[net]]
@@ -250,6 +260,8 @@ def main():
     print(f"# Feed points written by scripts/bump_sites.py from {arguments.def_file}:")
     print(f"# {BUMP_PITCH_UM:g} um bumps on each net, {PAD_UM:g} um pads as "
           f"{POINTS_PER_PAD} points along the {TOP_LAYER} strap under each.")
+    if arguments.overhang > 0:
+        print(f"# A pad may reach {arguments.overhang:g} um past the die edge.")
     for net in CORE_NETS + (PLL_NET,):
         bumps = all_bumps[net]
         for line in toml_lines(net, bumps):

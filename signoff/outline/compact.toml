@@ -37,6 +37,7 @@ to_ns    = "steady_end_ns"
 
 # Feed points written by scripts/bump_sites.py from the routed DEF:
 # 50 um bumps on each net, 16 um pads as 5 points along the M9 strap under each.
+# A pad may reach 8 um past the die edge.
 sources.VDD = [
   # pad at (102.338, 17.580)
   ["M9",  102.338,   11.180],
@@ -56,6 +57,12 @@ sources.VDD = [
   ["M9",  202.338,   17.580],
   ["M9",  202.338,   20.780],
   ["M9",  202.338,   23.980],
+  # pad at (2.338, 67.580)
+  ["M9",    2.338,   61.180],
+  ["M9",    2.338,   64.380],
+  ["M9",    2.338,   67.580],
+  ["M9",    2.338,   70.780],
+  ["M9",    2.338,   73.980],
   # pad at (52.338, 67.580)
   ["M9",   52.338,   61.180],
   ["M9",   52.338,   64.380],
@@ -80,6 +87,12 @@ sources.VDD = [
   ["M9",  202.338,   67.580],
   ["M9",  202.338,   70.780],
   ["M9",  202.338,   73.980],
+  # pad at (2.338, 117.580)
+  ["M9",    2.338,  111.180],
+  ["M9",    2.338,  114.380],
+  ["M9",    2.338,  117.580],
+  ["M9",    2.338,  120.780],
+  ["M9",    2.338,  123.980],
   # pad at (52.338, 117.580)
   ["M9",   52.338,  111.180],
   ["M9",   52.338,  114.380],
@@ -104,6 +117,12 @@ sources.VDD = [
   ["M9",  202.338,  117.580],
   ["M9",  202.338,  120.780],
   ["M9",  202.338,  123.980],
+  # pad at (2.338, 167.580)
+  ["M9",    2.338,  161.180],
+  ["M9",    2.338,  164.380],
+  ["M9",    2.338,  167.580],
+  ["M9",    2.338,  170.780],
+  ["M9",    2.338,  173.980],
   # pad at (52.338, 167.580)
   ["M9",   52.338,  161.180],
   ["M9",   52.338,  164.380],
@@ -136,77 +155,90 @@ sources.VSS = [
   ["M9",   21.088,   34.390],
   ["M9",   21.088,   37.590],
   ["M9",   21.088,   40.790],
-  # pad at (46.088, 42.580)
-  ["M9",   46.088,   39.380],
-  ["M9",   46.088,   42.580],
-  ["M9",   46.088,   45.780],
-  ["M9",   46.088,   48.980],
-  # pad at (96.088, 42.580)
-  ["M9",   96.088,   36.180],
-  ["M9",   96.088,   39.380],
-  ["M9",   96.088,   42.580],
-  ["M9",   96.088,   45.780],
-  ["M9",   96.088,   48.980],
-  # pad at (146.088, 42.580)
-  ["M9",  146.088,   36.180],
-  ["M9",  146.088,   39.380],
-  ["M9",  146.088,   42.580],
-  ["M9",  146.088,   45.780],
-  ["M9",  146.088,   48.980],
-  # pad at (196.088, 42.580)
-  ["M9",  196.088,   36.180],
-  ["M9",  196.088,   39.380],
-  ["M9",  196.088,   42.580],
-  ["M9",  196.088,   45.780],
-  ["M9",  196.088,   48.980],
-  # pad at (46.088, 92.580)
-  ["M9",   46.088,   86.180],
-  ["M9",   46.088,   89.380],
-  ["M9",   46.088,   92.580],
-  ["M9",   46.088,   95.780],
-  ["M9",   46.088,   98.980],
-  # pad at (96.088, 92.580)
-  ["M9",   96.088,   86.180],
-  ["M9",   96.088,   89.380],
-  ["M9",   96.088,   92.580],
-  ["M9",   96.088,   95.780],
-  ["M9",   96.088,   98.980],
-  # pad at (146.088, 92.580)
-  ["M9",  146.088,   86.180],
-  ["M9",  146.088,   89.380],
-  ["M9",  146.088,   92.580],
-  ["M9",  146.088,   95.780],
-  ["M9",  146.088,   98.980],
-  # pad at (196.088, 92.580)
-  ["M9",  196.088,   86.180],
-  ["M9",  196.088,   89.380],
-  ["M9",  196.088,   92.580],
-  ["M9",  196.088,   95.780],
-  ["M9",  196.088,   98.980],
-  # pad at (46.088, 142.580)
-  ["M9",   46.088,  136.180],
-  ["M9",   46.088,  139.380],
-  ["M9",   46.088,  142.580],
-  ["M9",   46.088,  145.780],
-  ["M9",   46.088,  148.980],
-  # pad at (96.088, 142.580)
-  ["M9",   96.088,  136.180],
-  ["M9",   96.088,  139.380],
-  ["M9",   96.088,  142.580],
-  ["M9",   96.088,  145.780],
-  ["M9",   96.088,  148.980],
-  # pad at (146.088, 142.580)
-  ["M9",  146.088,  136.180],
-  ["M9",  146.088,  139.380],
-  ["M9",  146.088,  142.580],
-  ["M9",  146.088,  145.780],
-  ["M9",  146.088,  148.980],
-  # pad at (196.088, 142.580)
-  ["M9",  196.088,  136.180],
-  ["M9",  196.088,  139.380],
-  ["M9",  196.088,  142.580],
-  ["M9",  196.088,  145.780],
-  ["M9",  196.088,  148.980],
+  # pad at (58.588, 42.580)
+  ["M9",   58.588,   36.180],
+  ["M9",   58.588,   39.380],
+  ["M9",   58.588,   42.580],
+  ["M9",   58.588,   45.780],
+  ["M9",   58.588,   48.980],
+  # pad at (108.588, 42.580)
+  ["M9",  108.588,   36.180],
+  ["M9",  108.588,   39.380],
+  ["M9",  108.588,   42.580],
+  ["M9",  108.588,   45.780],
+  ["M9",  108.588,   48.980],
+  # pad at (158.588, 42.580)
+  ["M9",  158.588,   36.180],
+  ["M9",  158.588,   39.380],
+  ["M9",  158.588,   42.580],
+  ["M9",  158.588,   45.780],
+  ["M9",  158.588,   48.980],
+  # pad at (208.588, 42.580)
+  ["M9",  208.588,   36.180],
+  ["M9",  208.588,   39.380],
+  ["M9",  208.588,   42.580],
+  ["M9",  208.588,   45.780],
+  ["M9",  208.588,   48.980],
+  # pad at (8.588, 92.580)
+  ["M9",    8.588,   86.180],
+  ["M9",    8.588,   89.380],
+  ["M9",    8.588,   92.580],
+  ["M9",    8.588,   95.780],
+  ["M9",    8.588,   98.980],
+  # pad at (58.588, 92.580)
+  ["M9",   58.588,   86.180],
+  ["M9",   58.588,   89.380],
+  ["M9",   58.588,   92.580],
+  ["M9",   58.588,   95.780],
+  ["M9",   58.588,   98.980],
+  # pad at (108.588, 92.580)
+  ["M9",  108.588,   86.180],
+  ["M9",  108.588,   89.380],
+  ["M9",  108.588,   92.580],
+  ["M9",  108.588,   95.780],
+  ["M9",  108.588,   98.980],
+  # pad at (158.588, 92.580)
+  ["M9",  158.588,   86.180],
+  ["M9",  158.588,   89.380],
+  ["M9",  158.588,   92.580],
+  ["M9",  158.588,   95.780],
+  ["M9",  158.588,   98.980],
+  # pad at (208.588, 92.580)
+  ["M9",  208.588,   86.180],
+  ["M9",  208.588,   89.380],
+  ["M9",  208.588,   92.580],
+  ["M9",  208.588,   95.780],
+  ["M9",  208.588,   98.980],
+  # pad at (8.588, 142.580)
+  ["M9",    8.588,  136.180],
+  ["M9",    8.588,  139.380],
+  ["M9",    8.588,  142.580],
+  ["M9",    8.588,  145.780],
+  ["M9",    8.588,  148.980],
+  # pad at (58.588, 142.580)
+  ["M9",   58.588,  136.180],
+  ["M9",   58.588,  139.380],
+  ["M9",   58.588,  142.580],
+  ["M9",   58.588,  145.780],
+  ["M9",   58.588,  148.980],
+  # pad at (108.588, 142.580)
+  ["M9",  108.588,  136.180],
+  ["M9",  108.588,  139.380],
+  ["M9",  108.588,  142.580],
+  ["M9",  108.588,  145.780],
+  ["M9",  108.588,  148.980],
+  # pad at (158.588, 142.580)
+  ["M9",  158.588,  136.180],
+  ["M9",  158.588,  139.380],
+  ["M9",  158.588,  142.580],
+  ["M9",  158.588,  145.780],
+  ["M9",  158.588,  148.980],
+  # pad at (208.588, 142.580)
+  ["M9",  208.588,  136.180],
+  ["M9",  208.588,  139.380],
+  ["M9",  208.588,  142.580],
+  ["M9",  208.588,  145.780],
+  ["M9",  208.588,  148.980],
 ]
 sources.VDD_PLL = [
   # pad at (9.088, 13.604)
