@@ -251,3 +251,85 @@ case below stands in release 1.0.1, whose RTL is that of release 1.0.
        needs these fields, or drop them. Tag and crossings alone take 54
        bits, so a way would then fit one ``fakeram_256x64`` instead of two.
      - every run with carries, ``+test=seams`` for the mutant
+
+5 Compact outline review
+========================
+
+The compact outline of specification section 12.2 was reviewed by a reader
+who had no part in it, with the requirements, the plan and the placed
+layout of its first build (run 17). The cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Requirement 6 states a starting utilization of 53%. The compact
+       outline starts at 62%, and the same netlist at 53% needs the release
+       die of 45,224 um2.
+     - high
+     - No fix. The compact outline is a second hand-off of the same netlist
+       at a higher starting utilization, signed off at every other target.
+       The release outline at 53% stays the default build and meets
+       requirement 6.
+     - floorplan and utilization checks of both outlines
+   * - C2
+     - The compact outline was derived again at every build, with 36.6 um2
+       below its 38,800 um2 bound. A change of 50 um2 of cells stops the
+       flow, and a smaller one moves the width and the abstract.
+     - medium
+     - The outline is frozen at 215.568 x 179.820 um from its first build.
+       Each build derives it again and stops where the netlist no longer
+       fits.
+     - floorplan stage, check ``die.area``
+   * - C3
+     - The gap between the PLL halo and the elastic buffer column is 7.9 um,
+       and the gap under the carry table 9.3 um, against the 10 um channels
+       of section 12.
+     - medium
+     - No fix. Neither gap faces macro pins, which stay on channels of
+       12 um or more. The gaps hold rows and the routes of the south pins,
+       and the router left no overflow and no marker there.
+     - global route and sign-off routing, run 18
+   * - C4
+     - The core clock insertion of the first build was 348.2 ps at SS,
+       against 350 ps. The latest sink was the clock pin of
+       ``u_set1_way1_high``, hung on a leaf that the flow measured 43.7 ps
+       after its target, because every nearby leaf was late by the cost of
+       the extra buffer.
+     - medium
+     - An SRAM clock pin that lands more than 30 ps after its target is
+       tried again on the nearest taps that lead the target by the measured
+       buffer cost. The pin then lands 2.3 ps before its target.
+     - clock-tree check, run 18
+   * - C5
+     - At 215.568 um a fifth pad column misses the die by about 1 um on
+       each net, so the elastic buffers at the west edge were 36 um from
+       their nearest VDD and VSS pads. The static drop was 3.66% on VDD and
+       2.89% on VSS.
+     - high
+     - Pads of the compact outline may reach half a pad past the die edge,
+       as the chip's bump grid runs on past the block. The drop of the same
+       layout fell to 1.51% on VDD and 1.27% on VSS.
+     - sign-off ir, run 18
+   * - C6
+     - The PLL ground strap on M9 is 16 um wide. The kit deck's M9 width
+       rule marks it, and the sign-off DRC, which samples windows, found it
+       in the compact outline only.
+     - high
+     - The compact outline splits the strap into three 4 um straps. The
+       release outline keeps its layout, which must rebuild byte for byte,
+       and the marker stands there as a known weakness.
+     - sign-off drc, run 18, and the window check of run 17
+   * - C7
+     - Section 12.2 gave the rows beside both gaps, the move of the logic
+       from under the carry table and the eight-copy saving wrongly, and
+       section 13 did not cover the compact outline.
+     - low
+     - The text was corrected.
+     - this document

@@ -693,6 +693,68 @@ built by ``flow/floorplan.tcl`` from the values in ``flow/settings.tcl``, and
 the macro, pin and keep-out placement by the same script. The SRAM areas come
 from the abstract models, so the outline rests on estimates.
 
+12.2 Compact outline
+--------------------
+
+The block is placed eight times on the chip, so a second outline is built
+from the same netlist at 62% starting utilization, 1.2:1 and the same 1.08 um
+margin. It is derived at every build from the synthesized netlist by
+``flow/floorplan.tcl``, with the values in ``flow/settings.tcl``, and must stay
+within 38,800 um2. The release outline of section 12.1 stays the default
+build. The table gives the derivation from the netlist of the frozen RTL.
+
+=====================================================  ==============================
+Item                                                   Area (um2)
+=====================================================  ==============================
+Standard cells, flip-flops as ``SDFHx1``               9,538
+16 ``fakeram_256x64`` and 4 ``fakeregfile_128x64``     12,359
+PLL with its 5 um halo                                 1,575
+Total                                                  23,472
+Core area at 62%                                       37,859
+Die at 1.2:1, rounded up to whole sites and rows       38,763 (215.568 x 179.820 um)
+Core                                                   37,914 (213.408 x 177.660 um)
+=====================================================  ==============================
+
+The starting utilization of the rounded core is 61.9%. The die is 14.3%
+smaller than the release die (45,224 um2), or 51,682 um2 less over eight
+copies. The outline was frozen at this size from its first build, so that
+its abstract stays the same for the chip. A netlist that no longer fits it
+stops the flow.
+
+The floorplan of section 12 is kept. The macros keep their columns,
+orientations, channels and the order of the data flow, and only the outline
+and the pin ranges, which follow the die height, change. Each column was
+checked against the lower core, as the table shows.
+
+=====================================  ============  ==============  ===================================
+Column                                 Height (um)   Room (um)       Result
+=====================================  ============  ==============  ===================================
+carry table, four ``fakeram_256x64``   168.3         9.3 below       27 rows (7.3 um) outside the 2 um
+                                                                     halo, under the table
+elastic buffers, four                  134.7         7.9 above the   21 rows (5.7 um) outside the 2 um
+``fakeregfile_128x64``                               PLL halo        halo, between the PLL halo and the
+                                                                     column
+=====================================  ============  ==============  ===================================
+
+Neither gap is a macro pin channel. The carry table macros and the elastic
+buffers keep their pins on the channels of section 12, which stay at least
+10 um wide. The two gaps hold rows of cells and the routes of the south
+pins.
+
+The width is taken out of the region between the elastic buffers and the
+carry table, which holds the clip lanes, the carry writer and the lookup
+issue. The carry table starts 90.1 um from the west core edge, against 107.5
+um in the release outline, and its strip, channels and east gap keep their
+widths. The logic placed under the carry table in the release outline moves
+mainly into the east gap beside the output pins.
+
+The supply grid and the bump feed points are derived by the same scripts.
+The compact outline has 15 VDD and 13 VSS bump sites at the 50 um pitch,
+one of the VSS sites being the PLL ground, and the two ``VDD_PLL`` bumps
+stand on the PLL's own straps as in the release outline. The core total of
+section 13 comes to about 1.4 W/mm2 over its 0.038 mm2. Every area and the macro sizes rest on the abstract SRAM models, so
+they are estimates.
+
 13 Power
 ========
 
