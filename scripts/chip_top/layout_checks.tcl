@@ -56,6 +56,24 @@ proc pin_rects {copy pin layer} {
   return $rects
 }
 
+# The PLL ground of a copy: its VSS shapes that stand between the two
+# VDD_PLL straps and start below their top, a single wide strap or
+# several narrow ones.
+proc pll_ground_rects {copy layer} {
+  set supply [pin_rects $copy VDD_PLL $layer]
+  set west  [tcl::mathfunc::min {*}[lmap rect $supply { lindex $rect 2 }]]
+  set east  [tcl::mathfunc::max {*}[lmap rect $supply { lindex $rect 0 }]]
+  set top   [tcl::mathfunc::max {*}[lmap rect $supply { lindex $rect 3 }]]
+  set rects {}
+  foreach rect [pin_rects $copy VSS $layer] {
+    lassign $rect x1 y1 x2 y2
+    if {$x1 >= $west && $x2 <= $east && $y1 < $top} {
+      lappend rects $rect
+    }
+  }
+  return $rects
+}
+
 # Special shapes of a net as {vias {RECT ...} LAYER {RECT ...}}.
 proc special_shapes {net} {
   set shapes [dict create vias {}]
@@ -87,9 +105,9 @@ proc result {ok name detail} {
 
 # Returns the number of failed checks. The supply layer is the layer of
 # the block's VDD pin, the bump layer the routing layer above it, and
-# the caller sets pll_ground_width and bump_spacing.
+# the caller sets bump_spacing.
 proc check_top {drc_report} {
-  global check_failures pll_ground_width bump_spacing
+  global check_failures bump_spacing
   set check_failures 0
   set block  [ord::get_db_block]
   set tech   [[ord::get_db] getTech]
@@ -236,8 +254,8 @@ proc check_top {drc_report} {
         if {$landed} {
           dict incr reached $pin
         }
-        if {$pin eq "VSS" && $landed && [lindex $rect 2] - [lindex $rect 0] >= round($pll_ground_width * $dbu)} {
-          dict set ground_reached [$copy getName] 1
+        if {$pin eq "VSS" && $landed && $rect in [pll_ground_rects $copy $supply_name]} {
+          dict incr ground_reached [$copy getName]
         }
       }
     }
@@ -250,8 +268,16 @@ proc check_top {drc_report} {
     result [expr {$count == [dict get $total $pin]}] "$pin pins" \
       "$count of [dict get $total $pin] $supply_name shapes reached from the $bump_name layer"
   }
-  result [expr {[dict size $ground_reached] == [llength $copies]}] "PLL ground" \
-    "[dict size $ground_reached] of [llength $copies] copies with a VSS shape of $pll_ground_width um reached"
+  set grounded 0
+  foreach copy $copies {
+    set shapes [llength [pll_ground_rects $copy $supply_name]]
+    if {$shapes > 0 && [dict exists $ground_reached [$copy getName]] \
+          && [dict get $ground_reached [$copy getName]] == $shapes} {
+      incr grounded
+    }
+  }
+  result [expr {$grounded == [llength $copies]}] "PLL ground" \
+    "$grounded of [llength $copies] copies with every PLL ground strap reached"
 
   # Each copy's VDD_PLL net holds its own pin and bumps alone.
   set isolated 0

@@ -37,7 +37,6 @@ set copy_grid        {0.432 2.16}
 set strap_width      4.0
 set strap_pitch      25.0
 set bump_spacing     3.0
-set pll_ground_width 16.0
 set via_cut_limit    4
 
 # ======================================================================
@@ -340,9 +339,8 @@ foreach {left right} $edges {
   }
 }
 
-# Each copy gets a net and two bumps of its own for VDD_PLL, and a
-# bump for the PLL ground over the largest VSS shape of the PLL ground
-# strap's width.
+# Each copy gets a net and two bumps of its own for VDD_PLL, and one
+# bump for the PLL ground over all of its straps.
 foreach copy $copies {
   set pll_net [supply_net "[$copy getName]_VDD_PLL" POWER]
   [$copy findITerm VDD_PLL] connect $pll_net
@@ -351,17 +349,13 @@ foreach copy $copies {
   foreach rect [pin_rects $copy VDD_PLL [$supply_layer getName]] {
     add_bump $pll_net $rect
   }
-  set ground {}
-  set area   0
-  foreach rect [pin_rects $copy VSS [$supply_layer getName]] {
-    lassign $rect x1 y1 x2 y2
-    if {$x2 - $x1 >= [dbu $pll_ground_width] && ($x2 - $x1) * ($y2 - $y1) > $area} {
-      set ground $rect
-      set area   [expr {($x2 - $x1) * ($y2 - $y1)}]
-    }
-  }
-  if {$ground ne ""} {
-    add_bump $vss $ground
+  set ground [pll_ground_rects $copy [$supply_layer getName]]
+  if {[llength $ground] > 0} {
+    add_bump $vss [list \
+      [tcl::mathfunc::min {*}[lmap rect $ground { lindex $rect 0 }]] \
+      [tcl::mathfunc::min {*}[lmap rect $ground { lindex $rect 1 }]] \
+      [tcl::mathfunc::max {*}[lmap rect $ground { lindex $rect 2 }]] \
+      [tcl::mathfunc::max {*}[lmap rect $ground { lindex $rect 3 }]]]
   }
 }
 
