@@ -18,3 +18,22 @@ kanpur_sst,setup_slack_ns,0.028404
 kanpur_sst,synth_cells,51124
 kanpur_sst,timed_endpoints,123727
 kanpur_sst,wire_length_um,666000
+kanpur_sst-compact,bench_clip_figures_per_clock,2
+kanpur_sst-compact,bench_cycles,2098
+kanpur_sst-compact,bench_lookup_latency_cycles,5
+kanpur_sst-compact,bench_lookups_per_clock,1
+kanpur_sst-compact,bench_steady_end_ns,1790.2
+kanpur_sst-compact,bench_steady_start_ns,619.3
+kanpur_sst-compact,cell_area_um2,10820
+kanpur_sst-compact,core_area_um2,37914.1
+kanpur_sst-compact,die_area_um2,38763.4
+kanpur_sst-compact,excepted_endpoints,128
+kanpur_sst-compact,exceptions,24
+kanpur_sst-compact,hold_slack_ns,0.006922
+kanpur_sst-compact,max_delays_ns,4.868
+kanpur_sst-compact,period_ns,6.944
+kanpur_sst-compact,power_mw,141
+kanpur_sst-compact,setup_slack_ns,0.03956
+kanpur_sst-compact,synth_cells,51124
+kanpur_sst-compact,timed_endpoints,123583
+kanpur_sst-compact,wire_length_um,620730
