@@ -14,7 +14,9 @@ block (``kanpur_sst``) of about 51,000 cells with 16 ``fakeram_256x64`` and 4
 ``fakeregfile_128x64`` SRAM macros and the channel PLL ``u_pll``
 (``channel_pll``) as a black box at its southwest corner. It runs at
 1.152 GHz (868 ps) from its own PLL and is the clock source of its channel.
-The render ASIC places it eight times and never opens it. Each copy locks to
+The render ASIC places it eight times and never opens it. Release 1.1
+hands it over in two outlines of the same netlist, the release outline of
+sections 2 to 10 and the compact outline of section 11. Each copy locks to
 the line reference of its own channel, so the copies share no clock and no
 path between copies is timed.
 
@@ -30,6 +32,11 @@ Run    Made                                                           Record
        eight-copy top
 15     power and static drop with the PLL counted once                Run 15: power and drop, PLL counted once
 16     release 1.0.1: clean rebuild, sign-off and release runs        Run 16: release 1.0.1
+17     first build of the compact outline and its review              Run 17: first build of the compact outline
+18     compact outline layout, sign-off run, own checks               Run 18: compact outline, SIGNOFF PASS
+19     compact views and their eight-copy top                         Run 19: compact views at the eight-copy top
+20     release 1.1: clean rebuild of both outlines, sign-off and      Run 20: release 1.1
+       release runs
 =====  =============================================================  ==============================================
 
 Runs 11 and 12 first read the layout of run 08 and describe how the views and
@@ -508,3 +515,134 @@ that stay open are listed below.
 * The models were not read in another timer and the TT models not at the
   test top, and the flat copies ran for func at SS only. The test top was not
   run again for release 1.0.1.
+
+11 Compact outline
+==================
+
+Release 1.1 also hands over the block in a compact outline of 215.568 x
+179.820 um (38,763.4 um2), built from the same netlist at 62% starting
+utilization (kanpur-sst specification, section 12.2). The chip may place
+eight copies of either outline. Everything in sections 1 to 10 holds for the
+compact outline, with the differences given here. Its figures come from the
+layout of run 18, whose views run 19 placed at the eight-copy test top, and
+each rests on the abstract SRAM models and the project's PLL views, so each
+is an estimate.
+
+11.1 Views
+----------
+
+The committed text views of the compact outline stand in
+``handoff/compact/`` under the same file names as in ``handoff/``, and
+``make OUTLINE=compact handoff`` writes them with the build products into
+``build/kanpur_sst-compact/handoff/``. The chip clock template
+``handoff/kanpur_sst_chip.sdc`` serves both outlines. The build products of
+run 19 are listed below.
+
+=====================  ===========  ====================================================================
+File                   Bytes        SHA-256
+=====================  ===========  ====================================================================
+kanpur_sst.gds         107,649,018  9f0af80499a122bd809bf6190e747a7c1e1e1109065efa19e4e74f92f9da28ac
+kanpur_sst.v           12,931,139   8e890e9ec149b6f3e72ec5397faeba5f6d4978a75b479e8d7d55c4de4f7965e4
+kanpur_sst_ss.spef     124,084,107  df261169b31858042a5e2cbbf6754a0f6a02b371f6771653fe1bba2f88378244
+=====================  ===========  ====================================================================
+
+The TT and FF SPEF files equal the SS file, as in the release outline.
+
+11.2 Outline and pins
+---------------------
+
+The PLL and its keep-out are those of section 4. The pins keep their edges,
+layers and order, and their ranges follow the lower die, as listed below
+(compact abstract, in um from the block origin).
+
+=======================================  =====  =====  ====  ==========================
+Ports                                    Edge   Layer  Pins  Place
+=======================================  =====  =====  ====  ==========================
+``trap_in0_*``                           west   M4     130   y = 121.4 to 163.3
+``trap_in_clk``                          west   M4     1     y = 90.8
+``trap_in1_*``                           west   M4     130   y = 54.2 to 87.9
+``pll_ref_clk``, ``pll_bypass``          west   M4     2     y = 37.3 and 37.2
+``trap_out0_*``                          east   M4     130   y = 92.0 to 177.8
+``trap_out_clk``                         east   M4     1     y = 89.2
+``trap_out1_*``                          east   M4     130   y = 2.0 to 87.9
+``axi_*``, ``axi_clk``, ``*_rst_n``      south  M5     110   x = 48.1 to 131.8
+``scan_*``                               south  M5     67    x = 131.9 to 213.5
+=======================================  =====  =====  ====  ==========================
+
+11.3 Supplies and bumps
+-----------------------
+
+The supply pins on M9 are listed below.
+
+=========  ======  ================================================================  ===================
+Pin        Type    Shapes on M9 (um)                                                 Chip connection
+=========  ======  ================================================================  ===================
+VDD        power   17 straps 4.0 wide at 12.5 pitch, centres at x = 2.338 + 12.5 n,  core bumps
+                   the 4 west of x = 42 starting at y = 37.088
+VSS        ground  17 straps 4.0 wide at 12.5 pitch, centres at x = 8.588 + 12.5 n,  core bumps
+                   the 4 west of x = 48 starting at y = 37.088
+VSS        ground  PLL ground, 3 straps 4.0 x 21.6 at x = 13.088 to 29.088 with       one bump of its own
+                   2.0 gaps, y = 7.764 to 29.364, the middle one bridged to the
+                   core strap at x = 21.088
+VDD_PLL    power   2 straps 1.6 x 21.6, as in section 5                              two bumps of its own
+=========  ======  ================================================================  ===================
+
+The static drop below was computed with the bump sites listed here. The
+west and east pad columns of the core nets reach past the die edge by up
+to 8 um, half a pad, so the chip's bump grid must run on past the block
+edge as far. Where it stops at the edge, the elastic buffers at the west
+edge are 36 um from their nearest pads, and the first build dropped 3.66%
+on VDD there (run 17).
+
+=========  =====  =====================================================================
+Net        Bumps  Sites (um), run 18 layout
+=========  =====  =====================================================================
+VDD        18     x = 2.338 + 50 m, y = 17.580 + 50 n, except (2.338, 17.580) and
+                  (52.338, 17.580)
+VSS        14     x = 8.588 + 50 m, y = 42.580 + 50 n, except (8.588, 42.580)
+VSS        1      PLL ground, (21.088, 34.390)
+VDD_PLL    2      (9.088, 13.604) and (33.088, 13.604)
+=========  =====  =====================================================================
+
+The isolation of ``VDD_PLL`` was checked as in section 5. The sign-off LVS
+found 0 shorts and 0 of 67,858 nets open, the project's isolation check
+found ``VDD_PLL`` on ``u_pll/VDD_PLL`` alone with 14 shapes inside the PLL
+halo and no shape of another net touching it, and the test top found
+``VDD_PLL`` on its own two bumps in 8 of 8 copies (runs 18 and 19).
+
+11.4 Clocks, power and drop
+---------------------------
+
+The clock figures and the power of the compact outline are listed below
+against the release outline, from the PLL pin in ps.
+
+========================================  ===================  ===================
+Figure                                    Release, run 10      Compact, run 18
+========================================  ===================  ===================
+core insertion, func SS and FF            342.2 and 225.7      338.7 and 223.3
+core skew, func SS and FF                 61.4 and 46.1        54.1 and 41.1
+control insertion, func SS and FF         297.5 and 185.9      313.2 and 196.0
+reference registers, func SS and FF       339.0 and 215.2      353.6 and 224.7
+power on the workload at SS               141.7 mW (run 15)    141.0 mW
+static drop, VDD / VSS / VDD_PLL          1.16 / 1.24 / 0.61%  1.51 / 1.27 / 0.61%
+worst setup slack, func SS                +28.4                +39.6
+worst hold slack, FF                      +2.1                 +6.9
+========================================  ===================  ===================
+
+The reference registers launch the PLL settings about 318 ps (SS) and
+204 ps (FF) after the edge on which the PLL samples them, against 300 and
+193 ps in the release outline. The setting paths keep 6,313.4 ps of setup
+slack at SS and 213.0 ps of hold slack at FF (run 18).
+
+11.5 Eight copies
+-----------------
+
+The test top of run 19 placed eight copies of the compact abstract in two
+rows of four and routed it as in section 3. Every signal net was routed
+(5,608 of 5,608) with no open and no router violation, every pin was reached
+from outside its copy, every M9 supply shape was reached from the Pad layer,
+and the PLL ground and the ``VDD_PLL`` isolation held in 8 of 8 copies. The
+model top met every neighbour check and agreed with the block within 1.7 ps
+beyond the clock-path credit. Its least hold slack is 29.5 ps into the
+rasterizer in shift at FF (6.0 ps for the release views), and its least setup
+slack in func at SS is 453.5 ps at ``trap_in0_data[0]``.

@@ -749,9 +749,15 @@ widths. The logic placed under the carry table in the release outline moves
 mainly into the east gap beside the output pins.
 
 The supply grid and the bump feed points are derived by the same scripts.
-The compact outline has 15 VDD and 13 VSS bump sites at the 50 um pitch,
-one of the VSS sites being the PLL ground, and the two ``VDD_PLL`` bumps
-stand on the PLL's own straps as in the release outline. The core total of
+At 215.568 um a fifth column of whole 16 um pads misses the die by about
+1 um on each net, which left the elastic buffers 36 um from their pads
+and dropped 3.66% there. The chip's bump grid runs on past the block edge,
+so the compact pads may reach half a pad past it. This gives 18 VDD and
+15 VSS bump sites at the 50 um pitch, one of the VSS sites being the PLL
+ground, and the two ``VDD_PLL`` bumps stand on the PLL's own straps as in
+the release outline. The PLL ground of the compact outline is three M9
+straps of 4 um with 2 um gaps in place of one 16 um strap, since the kit's
+deck marks M9 wider than 4 um. The core total of
 section 13 comes to about 1.4 W/mm2 over its 0.038 mm2. Every area and the macro sizes rest on the abstract SRAM models, so
 they are estimates.
 
