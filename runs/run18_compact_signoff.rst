@@ -112,7 +112,19 @@ clock pin of ``u_set1_way1_high``, 348.2 ps in run 17, was hung on
 ``clknet_3_5__f_clock_trunk_net_2`` and landed at 287.4 ps against its
 target of 289.7 ps at the clock tree stage.
 
-4 Drop and bumps
+4 Congestion
+============
+
+Global routing ended without overflow, as the route stage requires before
+detailed routing. After the repairs, 2,310 gcell edges exceeded the
+adjusted capacity by 2,410 tracks, each with free tracks left, against
+4,187 edges by 4,645 tracks in run 10. The compact congestion report places
+2,107 of its entries on horizontal edges, in the columns from x = 80 to
+160 um around the carry table sets and the strip between them, where the
+read data of eight macros crosses to the compare and merge logic, as in
+run 10. The detailed route ended with 0 router markers.
+
+5 Drop and bumps
 ================
 
 The sign-off IR check read the drops below, with 18 VDD pads, 15 VSS pads
@@ -124,7 +136,7 @@ The sign-off IR check read the drops below, with 18 VDD pads, 15 VSS pads
   drop/VSS pass 1.2694 % (at most 2), 8 mV at u_lane_input0.u_buffer_high.u_macro (16.06, 161.664)
   drop/VDD_PLL pass 0.6054 % (at most 2), 3.81 mV at u_pll (21.088, 13.604)
 
-5 Not covered
+6 Not covered
 =============
 
 The DRC check ran 80 of the die's 396 windows. The three PLL ground straps
