@@ -477,25 +477,27 @@ VDD_PLL    the PLL                 0.61% (3.81 mV)     ``u_pll`` (21.088, 13.604
 ========================
 
 The current status of the block stands in the status section of the
-project's README. The sign-off figures of release 1.0.1 are given below,
-with timing in ps, and every timing figure is an estimate. Run 16 rebuilt
-the run 10 layout unchanged, so its timing figures equal run 10's.
+project's README. The sign-off figures of the release outline in release
+1.1 are given below, with timing in ps, and every timing figure is an
+estimate. Runs 16 and 20 rebuilt the run 10 layout unchanged, so their
+timing figures equal run 10's. The compact outline's figures are those of
+section 11.
 
 ============================================  ==================================  ===
 Figure                                        Value                               Run
 ============================================  ==================================  ===
-whole sign-off run                            SIGNOFF PASS, 30 checks passed      16
-release run                                   SIGNOFF PASS, 31 checks passed      16
-committed views equal to the build            14 of 14                            16
-planted faults caught                         9 of 9                              16
-setup slack, func, SS, TT, FF                 +28.4, +189.6, +245.2               16
-setup slack, bypass, SS, TT, FF               +764.1, +800.4, +820.1              16
-setup slack, shift, SS, TT, FF                +3,483.5, +3,655.7, +3,753.2        16
-hold slack, func and bypass, SS, TT, FF       +28.1, +13.2, +2.1                  16
-hold slack, shift, SS, TT, FF                 +14.6, +12.0, +2.1                  16
-router violations and judged DRC markers      0 and 0                             16
-DRC deck windows run                          96 of 480                           16
-own checks                                    every one passed                    16
+whole sign-off run                            SIGNOFF PASS, 30 checks passed      20
+release run                                   SIGNOFF PASS, 31 checks passed      20
+committed views equal to the build            14 of 14                            20
+planted faults caught                         9 of 9                              20
+setup slack, func, SS, TT, FF                 +28.4, +189.6, +245.2               20
+setup slack, bypass, SS, TT, FF               +764.1, +800.4, +820.1              20
+setup slack, shift, SS, TT, FF                +3,483.5, +3,655.7, +3,753.2        20
+hold slack, func and bypass, SS, TT, FF       +28.1, +13.2, +2.1                  20
+hold slack, shift, SS, TT, FF                 +14.6, +12.0, +2.1                  20
+router violations and judged DRC markers      0 and 0                             20
+DRC deck windows run                          96 of 480                           20
+own checks                                    every one passed                    20
 ============================================  ==================================  ===
 
 Run 10 was built under the present constraints, which hold no exceptions on
@@ -503,18 +505,24 @@ the synchronizer first stages, so the bypass and shift views come from the
 constraints that the layout was repaired under. The release and the items
 that stay open are listed below.
 
-* Release 1.0.1 (run 16) rebuilt the block and its views from a clean
+* Release 1.1 (run 20) rebuilt both outlines and their views from a clean
   checkout, reran every check with the release bars, compared the committed
   views and the figures of ``runs/signoff.csv`` with the build, and planted
-  the nine faults of the own checks and the testbench, and passed. What
-  follows stays open after it.
+  the nine faults of the own checks and the testbench in each outline, and
+  passed. What follows stays open after it.
+* The release outline's PLL ground strap is 16 um wide on M9, and the kit
+  deck marks M9 wider than 4 um. The sampled DRC windows of the sign-off
+  runs never covered it, and a run of the deck on a clip of the release GDS
+  around the PLL gave the marker (run 17). The release layout is kept byte
+  for byte, so the marker stands there. The compact outline splits the strap
+  into three 4 um straps.
 * The worst hold slack is +2.1 ps at FF, and the test top reads the hold into
   the rasterizer at +6.0 ps in shift at FF (section 8).
 * The kit has no antenna rules. The drop is static, and the power leaves out
   glitches, because its activity comes from a simulation without delays.
 * The models were not read in another timer and the TT models not at the
-  test top, and the flat copies ran for func at SS only. The test top was not
-  run again for release 1.0.1.
+  test top, and the flat copies ran for func at SS only. The test top was run
+  again on the release views of run 20 and gave the figures of section 8.
 
 11 Compact outline
 ==================
@@ -588,9 +596,8 @@ VDD_PLL    power   2 straps 1.6 x 21.6, as in section 5                         
 =========  ======  ================================================================  ===================
 
 The static drop below was computed with the bump sites listed here. The
-west and east pad columns of the core nets reach past the die edge by up
-to 8 um, half a pad, so the chip's bump grid must run on past the block
-edge as far. Where it stops at the edge, the elastic buffers at the west
+west VDD pads reach 5.7 um past the die edge and the east VSS pads 1.0 um,
+so the chip's bump grid must run on past the block edges as far. Where it stops at the edge, the elastic buffers at the west
 edge are 36 um from their nearest pads, and the first build dropped 3.66%
 on VDD there (run 17).
 

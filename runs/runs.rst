@@ -6,7 +6,8 @@
 Run record
 ===========
 
-The table lists every run that decided something. The stage column gives the
+The table lists every run that decided something. Runs 17 to 19 are of the
+compact outline, and run 20 rebuilt both outlines. The stage column gives the
 last stage reached, or the verdict of a whole sign-off run. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 26 ps setup uncertainty; hold is at FF.
 Figures before routing use ideal clocks and placement parasitics, and
@@ -33,6 +34,11 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 14    release 1.0 on run 10       passed       +28.4     0          +2.1      0         0      24,763     `14`_
 15    power and drop, PLL once    power, ir    n/a       n/a        n/a       n/a       n/a    n/a        `15`_
 16    release 1.0.1, clean        passed       +28.4     0          +2.1      0         0      24,763     `16`_
+17    compact outline, first      failed       +20.0     0          +8.6      0         1      24,587     `17`_
+18    compact, PLL ground, bumps  passed       +39.6     0          +6.9      0         0      24,614     `18`_
+19    compact views, 8-copy top   routed top   n/a       n/a        n/a       0         0      n/a        `19`_
+20    release 1.1, release        passed       +28.4     0          +2.1      0         0      24,763     `20`_
+20    release 1.1, compact        passed       +39.6     0          +6.9      0         0      24,614     `20`_
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 
 .. _01: run01_first_synthesis.rst
@@ -50,3 +56,7 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 .. _14: run14_release.rst
 .. _15: run15_pll_power_once.rst
 .. _16: run16_release_1_0_1.rst
+.. _17: run17_compact_first.rst
+.. _18: run18_compact_signoff.rst
+.. _19: run19_compact_handoff.rst
+.. _20: run20_release_1_1.rst
