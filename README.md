@@ -36,7 +36,7 @@ so each is an estimate.
 | SLVT share of cells                            | <= 25%                | 10.9%                           | 7.8%                            | slvt_share |
 | Static IR drop, VDD / VSS / VDD_PLL at SS      | <= 2%                 | 1.16% / 1.24% / 0.61%           | 1.51% / 1.27% / 0.61%           | sign-off ir, ir_check |
 | VDD_PLL only on its bumps and the PLL pins     | no other connection   | met                             | met                             | vddpll_isolation, sign-off lvs |
-| DRC and router markers                         | none beyond stock     | 0 and 0 (96 of 480 windows)     | 0 and 0 (80 of 396 windows)     | sign-off drc, routing |
+| DRC and router markers                         | none beyond stock     | 0 and 0 (96 of 480 windows); one M9 width marker outside them (run 17) | 0 and 0 (80 of 396 windows)     | sign-off drc, routing |
 | Die area                                       | <= 45,224 um2, compact <= 38,800 um2 | 45,223.7 um2 (232.956 x 194.130 um) | 38,763.4 um2 (215.568 x 179.820 um) | sign-off goals |
 | Figures accepted per clock                     | >= 2.0                | 2.000                           | 2.000                           | bench +test=workload |
 | Lookups per clock                              | >= 1.0                | 1.000                           | 1.000                           | bench +test=workload |
@@ -63,8 +63,12 @@ every own check passed, and its release run ended in SIGNOFF PASS with 31 checks
 planted faults caught and 14 of 14 committed views equal to the build. The DEF,
 netlists and GDS of the release outline equal those of run 10 byte for
 byte, and those of the compact outline equal run 18's. `make chip-top`
-passed on the views of both outlines. No target is missed, and
-`tb/pending` holds no row.
+passed on the views of both outlines. No check of the sign-off runs
+failed, and `tb/pending` holds no row. One target is missed outside them:
+the release outline's PLL ground strap breaks the kit deck's M9 width rule
+in a window that the sampled DRC check does not run, as the first of the
+known weaknesses below says. The compact outline does not carry that
+strap.
 
 The changes since release 1.0.1 are listed below. The RTL, the testbench,
 the reference model and the constraints are unchanged, and the release
