@@ -104,7 +104,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl Makefile tools/tools.mk
 # Synthesis
 # ======================================================================
 
-.PHONY: synth floorplan place cts route eco finish signoff early ci-flow check-floorplan clean
+.PHONY: synth floorplan place cts route eco finish supply signoff early ci-flow check-floorplan clean
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -140,6 +140,10 @@ $(eval $(call layout_stage,route,$(BUILD_DIR)/cts.odb,flow/route.tcl $(LATE_STAG
 $(eval $(call layout_stage,eco,$(BUILD_DIR)/route.odb,flow/eco.tcl $(LATE_STAGE_INPUTS)))
 $(eval $(call layout_stage,finish,$(BUILD_DIR)/eco.odb,flow/finish.tcl $(LATE_STAGE_INPUTS)))
 
+# The top supply metal is drawn again on the finished database, so the
+# stages before it give the layout of release 1.1 unchanged.
+$(eval $(call layout_stage,supply,$(BUILD_DIR)/finish.odb,flow/supply.tcl))
+
 # The router writes no picture, so the viewer draws it from the DEF.
 place: $(BUILD_DIR)/place.png
 
@@ -151,10 +155,10 @@ finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 # Cells without a layout in the kit: the SRAM abstracts and the PLL.
 GDS_ALLOW_EMPTY := fake.*|channel_pll
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.odb flow/merge_gds.py
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/supply.odb flow/merge_gds.py
 	$(call run_merge,flow/merge_gds.py -rd def_file=$(BUILD_DIR)/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) -rd tech_lef=$(TECH_LEF) -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)",$(LOG_DIR)/merge_gds.log)
 
-$(BUILD_DIR)/final.png: $(BUILD_DIR)/finish.odb flow/image.tcl
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/supply.odb flow/image.tcl
 	LAYOUT_DEF=$(BUILD_DIR)/final.def IMAGE=$@ $(call run_viewer,flow/image.tcl,$(LOG_DIR)/final_image.log)
 
 # ======================================================================
@@ -179,7 +183,7 @@ early: $(BUILD_DIR)/place.odb
 # The whole sign-off run, then every own check; each one runs even when
 # an earlier one fails, and the target fails if any of them did.
 OWN_CHECKS := check-floorplan clock_tree_check slvt_share utilization_check ir_check \
-              vddpll_isolation xstate-check scan-shift-check
+              vddpll_isolation supply_width_check xstate-check scan-shift-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=

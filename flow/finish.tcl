@@ -27,7 +27,6 @@ detailed_route -check_only -output_drc $report_dir/finish_drc.rpt -verbose 0
 
 write_db      $build_dir/finish.odb
 write_def     $build_dir/finish.def
-file copy -force $build_dir/finish.def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # ======================================================================

@@ -5,7 +5,7 @@
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func bypass shift
-FINAL_DB        := $(BUILD_DIR)/finish.odb
+FINAL_DB        := $(BUILD_DIR)/supply.odb
 
 # The models and clock figures are timed on the sign-off extraction of
 # the same layout, from a run of that check alone in a folder of its own,

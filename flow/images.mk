@@ -15,6 +15,6 @@ images: $(BUILD_DIR)/final.png $(CLOCK_PICTURE)
 	cp $(BUILD_DIR)/final.png runs/$(SIGNOFF_NAME)_layout.png
 	cp $(CLOCK_PICTURE) runs/$(SIGNOFF_NAME)_clock_trees.png
 
-$(CLOCK_PICTURE): $(BUILD_DIR)/finish.odb flow/image.tcl flow/clock_image.tcl
+$(CLOCK_PICTURE): $(BUILD_DIR)/supply.odb flow/image.tcl flow/clock_image.tcl
 	@mkdir -p $(LOG_DIR)
 	LAYOUT_DEF=$(BUILD_DIR)/final.def CLOCK_IMAGE=$@ $(call run_viewer,flow/image.tcl,$(LOG_DIR)/clock_image.log)

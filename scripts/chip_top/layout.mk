@@ -20,7 +20,7 @@ endif
 .PHONY: chip-top-layout
 chip-top-layout: $(CHIP_TOP_DEF) $(CHIP_TOP_IMAGE)
 
-$(CHIP_TOP_BLOCK)/finish.odb $(CHIP_TOP_LEF) $(CHIP_TOP_DEF) $(CHIP_TOP_IMAGE): THREADS = $(CHIP_TOP_THREADS)
+$(CHIP_TOP_BLOCK)/supply.odb $(CHIP_TOP_LEF) $(CHIP_TOP_DEF) $(CHIP_TOP_IMAGE): THREADS = $(CHIP_TOP_THREADS)
 
 # ======================================================================
 # Copy of the final layout
@@ -28,15 +28,15 @@ $(CHIP_TOP_BLOCK)/finish.odb $(CHIP_TOP_LEF) $(CHIP_TOP_DEF) $(CHIP_TOP_IMAGE): 
 
 # The final layout is read, never made, so no layout stage reruns. The
 # copy keeps its date while the final layout is unchanged.
-$(CHIP_TOP_BLOCK)/finish.odb: FORCE
+$(CHIP_TOP_BLOCK)/supply.odb: FORCE
 	@mkdir -p $(@D)
-	@cmp -s $(CHIP_TOP_SOURCE)/finish.odb $@ || cp $(CHIP_TOP_SOURCE)/finish.odb $@
+	@cmp -s $(CHIP_TOP_SOURCE)/supply.odb $@ || cp $(CHIP_TOP_SOURCE)/supply.odb $@
 
 # ======================================================================
 # Abstract
 # ======================================================================
 
-$(CHIP_TOP_LEF): $(CHIP_TOP_BLOCK)/finish.odb flow/write_abstract.tcl flow/abstract_supply.tcl flow/handoff_setup.tcl
+$(CHIP_TOP_LEF): $(CHIP_TOP_BLOCK)/supply.odb flow/write_abstract.tcl flow/abstract_supply.tcl flow/handoff_setup.tcl
 	@mkdir -p $(@D) $(CHIP_TOP_LOGS)
 	BUILD_DIR=$(CHIP_TOP_BLOCK) HANDOFF_DIR=$(@D) HANDOFF_CORNER=ss \
 	  $(call run_router,flow/write_abstract.tcl,$(CHIP_TOP_LOGS)/abstract.log)
