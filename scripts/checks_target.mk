@@ -2,17 +2,20 @@
 # checks_target.mk : checks of the targets outside sign-off
 # ----------------------------------------------------------------------
 
-.PHONY: clock_tree_check slvt_share utilization_check ir_check vddpll_isolation
+.PHONY: clock_tree_check slvt_share utilization_check ir_check vddpll_isolation \
+        supply_width_check
 
 SIGNOFF_DIR    = build/signoff/$(SIGNOFF_NAME)
 CHECK_LEFS     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+PYTHON_EXE    ?= python3
 
 # The latest layout of each kind is checked unless one is named.
-CLOCK_DEF       ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,final.def eco.def route.def cts.def)))
-SLVT_INPUT      ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,final.def eco.def route.def cts.def place.def synth.v)))
-UTILIZATION_DEF ?= $(BUILD_DIR)/place.def
-VDDPLL_DEF      ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,final.def eco.def route.def)))
-IR_REPORT       ?= $(SIGNOFF_DIR)/report.json
+CLOCK_DEF        ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,final.def eco.def route.def cts.def)))
+SLVT_INPUT       ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,final.def eco.def route.def cts.def place.def synth.v)))
+UTILIZATION_DEF  ?= $(BUILD_DIR)/place.def
+VDDPLL_DEF       ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,final.def eco.def route.def)))
+IR_REPORT        ?= $(SIGNOFF_DIR)/report.json
+SUPPLY_WIDTH_DEF ?= $(BUILD_DIR)/final.def
 
 # ======================================================================
 # Modes and corners of the clock tree check
@@ -72,6 +75,11 @@ vddpll_isolation:
 	grep -qE "^(PASS|FAIL) vddpll_isolation" $(LOG_DIR)/vddpll_isolation.log \
 	  || { echo "FAIL vddpll_isolation: no verdict, see $(LOG_DIR)/vddpll_isolation.log"; status=1; }; \
 	exit $$status
+
+supply_width_check:
+	@test -f "$(SUPPLY_WIDTH_DEF)" || { echo "FAIL supply_width: no final DEF at $(SUPPLY_WIDTH_DEF)"; exit 1; }
+	@$(PYTHON_EXE) scripts/supply_width_check.py $(SUPPLY_WIDTH_DEF) --lef $(TECH_LEF) $(MACRO_LEFS) $(CELL_LEFS) \
+	  --tech $(KLAYOUT_TECH)
 
 # ======================================================================
 # Excerpts for the run records
