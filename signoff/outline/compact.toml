@@ -24,6 +24,19 @@ def   = "build/kanpur_sst-compact/final.def"
 gds   = "build/kanpur_sst-compact/final.gds"
 
 # ======================================================================
+# Supply metal change
+# ======================================================================
+
+# Release 1.1.1 redraws the VDD and VSS straps on M9 and the vias from M8
+# to M9 on the finished database, which make builds unchanged from the
+# flow of release 1.1. M8 keeps its straps, but the new vias land on it,
+# so the layers are held up to M7 and V7.
+[frozen]
+start  = "build/kanpur_sst-compact/finish.def"
+keep   = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7"]
+
+# ======================================================================
 # Power and static drop
 # ======================================================================
 
@@ -35,118 +48,124 @@ workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
 
-# Feed points written by scripts/bump_sites.py from the routed DEF:
+# Feed points written by scripts/bump_sites.py from the final DEF:
 # 50 um bumps on each net, 16 um pads as 5 points along the M9 strap under each.
 # A pad may reach 8 um past the die edge.
 sources.VDD = [
-  # pad at (102.338, 17.580)
-  ["M9",  102.338,   11.180],
-  ["M9",  102.338,   14.380],
-  ["M9",  102.338,   17.580],
-  ["M9",  102.338,   20.780],
-  ["M9",  102.338,   23.980],
-  # pad at (152.338, 17.580)
-  ["M9",  152.338,   11.180],
-  ["M9",  152.338,   14.380],
-  ["M9",  152.338,   17.580],
-  ["M9",  152.338,   20.780],
-  ["M9",  152.338,   23.980],
-  # pad at (202.338, 17.580)
-  ["M9",  202.338,   11.180],
-  ["M9",  202.338,   14.380],
-  ["M9",  202.338,   17.580],
-  ["M9",  202.338,   20.780],
-  ["M9",  202.338,   23.980],
-  # pad at (2.338, 67.580)
-  ["M9",    2.338,   61.180],
-  ["M9",    2.338,   64.380],
-  ["M9",    2.338,   67.580],
-  ["M9",    2.338,   70.780],
-  ["M9",    2.338,   73.980],
-  # pad at (52.338, 67.580)
-  ["M9",   52.338,   61.180],
-  ["M9",   52.338,   64.380],
-  ["M9",   52.338,   67.580],
-  ["M9",   52.338,   70.780],
-  ["M9",   52.338,   73.980],
-  # pad at (102.338, 67.580)
-  ["M9",  102.338,   61.180],
-  ["M9",  102.338,   64.380],
-  ["M9",  102.338,   67.580],
-  ["M9",  102.338,   70.780],
-  ["M9",  102.338,   73.980],
-  # pad at (152.338, 67.580)
-  ["M9",  152.338,   61.180],
-  ["M9",  152.338,   64.380],
-  ["M9",  152.338,   67.580],
-  ["M9",  152.338,   70.780],
-  ["M9",  152.338,   73.980],
-  # pad at (202.338, 67.580)
-  ["M9",  202.338,   61.180],
-  ["M9",  202.338,   64.380],
-  ["M9",  202.338,   67.580],
-  ["M9",  202.338,   70.780],
-  ["M9",  202.338,   73.980],
-  # pad at (2.338, 117.580)
-  ["M9",    2.338,  111.180],
-  ["M9",    2.338,  114.380],
-  ["M9",    2.338,  117.580],
-  ["M9",    2.338,  120.780],
-  ["M9",    2.338,  123.980],
-  # pad at (52.338, 117.580)
-  ["M9",   52.338,  111.180],
-  ["M9",   52.338,  114.380],
-  ["M9",   52.338,  117.580],
-  ["M9",   52.338,  120.780],
-  ["M9",   52.338,  123.980],
-  # pad at (102.338, 117.580)
-  ["M9",  102.338,  111.180],
-  ["M9",  102.338,  114.380],
-  ["M9",  102.338,  117.580],
-  ["M9",  102.338,  120.780],
-  ["M9",  102.338,  123.980],
-  # pad at (152.338, 117.580)
-  ["M9",  152.338,  111.180],
-  ["M9",  152.338,  114.380],
-  ["M9",  152.338,  117.580],
-  ["M9",  152.338,  120.780],
-  ["M9",  152.338,  123.980],
-  # pad at (202.338, 117.580)
-  ["M9",  202.338,  111.180],
-  ["M9",  202.338,  114.380],
-  ["M9",  202.338,  117.580],
-  ["M9",  202.338,  120.780],
-  ["M9",  202.338,  123.980],
-  # pad at (2.338, 167.580)
-  ["M9",    2.338,  161.180],
-  ["M9",    2.338,  164.380],
-  ["M9",    2.338,  167.580],
-  ["M9",    2.338,  170.780],
-  ["M9",    2.338,  173.980],
-  # pad at (52.338, 167.580)
-  ["M9",   52.338,  161.180],
-  ["M9",   52.338,  164.380],
-  ["M9",   52.338,  167.580],
-  ["M9",   52.338,  170.780],
-  ["M9",   52.338,  173.980],
-  # pad at (102.338, 167.580)
-  ["M9",  102.338,  161.180],
-  ["M9",  102.338,  164.380],
-  ["M9",  102.338,  167.580],
-  ["M9",  102.338,  170.780],
-  ["M9",  102.338,  173.980],
-  # pad at (152.338, 167.580)
-  ["M9",  152.338,  161.180],
-  ["M9",  152.338,  164.380],
-  ["M9",  152.338,  167.580],
-  ["M9",  152.338,  170.780],
-  ["M9",  152.338,  173.980],
-  # pad at (202.338, 167.580)
-  ["M9",  202.338,  161.180],
-  ["M9",  202.338,  164.380],
-  ["M9",  202.338,  167.580],
-  ["M9",  202.338,  170.780],
-  ["M9",  202.338,  173.980],
+  # pad at (61.713, 17.580)
+  ["M9",   61.713,   11.180],
+  ["M9",   61.713,   14.380],
+  ["M9",   61.713,   17.580],
+  ["M9",   61.713,   20.780],
+  ["M9",   61.713,   23.980],
+  # pad at (111.713, 17.580)
+  ["M9",  111.713,   11.180],
+  ["M9",  111.713,   14.380],
+  ["M9",  111.713,   17.580],
+  ["M9",  111.713,   20.780],
+  ["M9",  111.713,   23.980],
+  # pad at (161.713, 17.580)
+  ["M9",  161.713,   11.180],
+  ["M9",  161.713,   14.380],
+  ["M9",  161.713,   17.580],
+  ["M9",  161.713,   20.780],
+  ["M9",  161.713,   23.980],
+  # pad at (211.713, 17.580)
+  ["M9",  211.713,   11.180],
+  ["M9",  211.713,   14.380],
+  ["M9",  211.713,   17.580],
+  ["M9",  211.713,   20.780],
+  ["M9",  211.713,   23.980],
+  # pad at (11.713, 67.580)
+  ["M9",   11.713,   61.180],
+  ["M9",   11.713,   64.380],
+  ["M9",   11.713,   67.580],
+  ["M9",   11.713,   70.780],
+  ["M9",   11.713,   73.980],
+  # pad at (61.713, 67.580)
+  ["M9",   61.713,   61.180],
+  ["M9",   61.713,   64.380],
+  ["M9",   61.713,   67.580],
+  ["M9",   61.713,   70.780],
+  ["M9",   61.713,   73.980],
+  # pad at (111.713, 67.580)
+  ["M9",  111.713,   61.180],
+  ["M9",  111.713,   64.380],
+  ["M9",  111.713,   67.580],
+  ["M9",  111.713,   70.780],
+  ["M9",  111.713,   73.980],
+  # pad at (161.713, 67.580)
+  ["M9",  161.713,   61.180],
+  ["M9",  161.713,   64.380],
+  ["M9",  161.713,   67.580],
+  ["M9",  161.713,   70.780],
+  ["M9",  161.713,   73.980],
+  # pad at (211.713, 67.580)
+  ["M9",  211.713,   61.180],
+  ["M9",  211.713,   64.380],
+  ["M9",  211.713,   67.580],
+  ["M9",  211.713,   70.780],
+  ["M9",  211.713,   73.980],
+  # pad at (11.713, 117.580)
+  ["M9",   11.713,  111.180],
+  ["M9",   11.713,  114.380],
+  ["M9",   11.713,  117.580],
+  ["M9",   11.713,  120.780],
+  ["M9",   11.713,  123.980],
+  # pad at (61.713, 117.580)
+  ["M9",   61.713,  111.180],
+  ["M9",   61.713,  114.380],
+  ["M9",   61.713,  117.580],
+  ["M9",   61.713,  120.780],
+  ["M9",   61.713,  123.980],
+  # pad at (111.713, 117.580)
+  ["M9",  111.713,  111.180],
+  ["M9",  111.713,  114.380],
+  ["M9",  111.713,  117.580],
+  ["M9",  111.713,  120.780],
+  ["M9",  111.713,  123.980],
+  # pad at (161.713, 117.580)
+  ["M9",  161.713,  111.180],
+  ["M9",  161.713,  114.380],
+  ["M9",  161.713,  117.580],
+  ["M9",  161.713,  120.780],
+  ["M9",  161.713,  123.980],
+  # pad at (211.713, 117.580)
+  ["M9",  211.713,  111.180],
+  ["M9",  211.713,  114.380],
+  ["M9",  211.713,  117.580],
+  ["M9",  211.713,  120.780],
+  ["M9",  211.713,  123.980],
+  # pad at (11.713, 167.580)
+  ["M9",   11.713,  161.180],
+  ["M9",   11.713,  164.380],
+  ["M9",   11.713,  167.580],
+  ["M9",   11.713,  170.780],
+  ["M9",   11.713,  173.980],
+  # pad at (61.713, 167.580)
+  ["M9",   61.713,  161.180],
+  ["M9",   61.713,  164.380],
+  ["M9",   61.713,  167.580],
+  ["M9",   61.713,  170.780],
+  ["M9",   61.713,  173.980],
+  # pad at (111.713, 167.580)
+  ["M9",  111.713,  161.180],
+  ["M9",  111.713,  164.380],
+  ["M9",  111.713,  167.580],
+  ["M9",  111.713,  170.780],
+  ["M9",  111.713,  173.980],
+  # pad at (161.713, 167.580)
+  ["M9",  161.713,  161.180],
+  ["M9",  161.713,  164.380],
+  ["M9",  161.713,  167.580],
+  ["M9",  161.713,  170.780],
+  ["M9",  161.713,  173.980],
+  # pad at (211.713, 167.580)
+  ["M9",  211.713,  161.180],
+  ["M9",  211.713,  164.380],
+  ["M9",  211.713,  167.580],
+  ["M9",  211.713,  170.780],
+  ["M9",  211.713,  173.980],
 ]
 sources.VSS = [
   # pad at (21.088, 34.390)
@@ -367,6 +386,14 @@ build   = "python3 tests/faults/wide_die.py build/kanpur_sst-compact/place.def"
 command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk utilization_check"
 says    = "FAIL aspect"
 needs   = ["build/kanpur_sst-compact/place.def"]
+release = true
+
+[[fault]]
+name    = "supply_width_wide_strap"
+build   = "python3 tests/faults/wide_supply_strap.py build/kanpur_sst-compact/final.def"
+command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk supply_width_check"
+says    = "FAIL supply_width M9"
+needs   = ["build/kanpur_sst-compact/final.def"]
 release = true
 
 # The IR fault damages the report of the whole sign-off run, so the

@@ -12,6 +12,19 @@ def   = "build/kanpur_sst/final.def"
 gds   = "build/kanpur_sst/final.gds"
 
 # ======================================================================
+# Supply metal change
+# ======================================================================
+
+# Release 1.1.1 redraws the VDD and VSS straps on M9 and the vias from M8
+# to M9 on the finished database, which make builds unchanged from the
+# flow of release 1.1. M8 keeps its straps, but the new vias land on it,
+# so the layers are held up to M7 and V7.
+[frozen]
+start  = "build/kanpur_sst/finish.def"
+keep   = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7"]
+
+# ======================================================================
 # Power and static drop
 # ======================================================================
 
@@ -23,123 +36,123 @@ workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
 
-# Feed points written by scripts/bump_sites.py from the routed DEF:
+# Feed points written by scripts/bump_sites.py from the final DEF:
 # 50 um bumps on each net, 16 um pads as 5 points along the M9 strap under each.
 sources.VDD = [
-  # pad at (64.838, 30.080)
-  ["M9",   64.838,   23.680],
-  ["M9",   64.838,   26.880],
-  ["M9",   64.838,   30.080],
-  ["M9",   64.838,   33.280],
-  ["M9",   64.838,   36.480],
-  # pad at (114.838, 30.080)
-  ["M9",  114.838,   23.680],
-  ["M9",  114.838,   26.880],
-  ["M9",  114.838,   30.080],
-  ["M9",  114.838,   33.280],
-  ["M9",  114.838,   36.480],
-  # pad at (164.838, 30.080)
-  ["M9",  164.838,   23.680],
-  ["M9",  164.838,   26.880],
-  ["M9",  164.838,   30.080],
-  ["M9",  164.838,   33.280],
-  ["M9",  164.838,   36.480],
-  # pad at (214.838, 30.080)
-  ["M9",  214.838,   23.680],
-  ["M9",  214.838,   26.880],
-  ["M9",  214.838,   30.080],
-  ["M9",  214.838,   33.280],
-  ["M9",  214.838,   36.480],
-  # pad at (14.838, 80.080)
-  ["M9",   14.838,   73.680],
-  ["M9",   14.838,   76.880],
-  ["M9",   14.838,   80.080],
-  ["M9",   14.838,   83.280],
-  ["M9",   14.838,   86.480],
-  # pad at (64.838, 80.080)
-  ["M9",   64.838,   73.680],
-  ["M9",   64.838,   76.880],
-  ["M9",   64.838,   80.080],
-  ["M9",   64.838,   83.280],
-  ["M9",   64.838,   86.480],
-  # pad at (114.838, 80.080)
-  ["M9",  114.838,   73.680],
-  ["M9",  114.838,   76.880],
-  ["M9",  114.838,   80.080],
-  ["M9",  114.838,   83.280],
-  ["M9",  114.838,   86.480],
-  # pad at (164.838, 80.080)
-  ["M9",  164.838,   73.680],
-  ["M9",  164.838,   76.880],
-  ["M9",  164.838,   80.080],
-  ["M9",  164.838,   83.280],
-  ["M9",  164.838,   86.480],
-  # pad at (214.838, 80.080)
-  ["M9",  214.838,   73.680],
-  ["M9",  214.838,   76.880],
-  ["M9",  214.838,   80.080],
-  ["M9",  214.838,   83.280],
-  ["M9",  214.838,   86.480],
-  # pad at (14.838, 130.080)
-  ["M9",   14.838,  123.680],
-  ["M9",   14.838,  126.880],
-  ["M9",   14.838,  130.080],
-  ["M9",   14.838,  133.280],
-  ["M9",   14.838,  136.480],
-  # pad at (64.838, 130.080)
-  ["M9",   64.838,  123.680],
-  ["M9",   64.838,  126.880],
-  ["M9",   64.838,  130.080],
-  ["M9",   64.838,  133.280],
-  ["M9",   64.838,  136.480],
-  # pad at (114.838, 130.080)
-  ["M9",  114.838,  123.680],
-  ["M9",  114.838,  126.880],
-  ["M9",  114.838,  130.080],
-  ["M9",  114.838,  133.280],
-  ["M9",  114.838,  136.480],
-  # pad at (164.838, 130.080)
-  ["M9",  164.838,  123.680],
-  ["M9",  164.838,  126.880],
-  ["M9",  164.838,  130.080],
-  ["M9",  164.838,  133.280],
-  ["M9",  164.838,  136.480],
-  # pad at (214.838, 130.080)
-  ["M9",  214.838,  123.680],
-  ["M9",  214.838,  126.880],
-  ["M9",  214.838,  130.080],
-  ["M9",  214.838,  133.280],
-  ["M9",  214.838,  136.480],
-  # pad at (14.838, 180.080)
-  ["M9",   14.838,  173.680],
-  ["M9",   14.838,  176.880],
-  ["M9",   14.838,  180.080],
-  ["M9",   14.838,  183.280],
-  ["M9",   14.838,  186.480],
-  # pad at (64.838, 180.080)
-  ["M9",   64.838,  173.680],
-  ["M9",   64.838,  176.880],
-  ["M9",   64.838,  180.080],
-  ["M9",   64.838,  183.280],
-  ["M9",   64.838,  186.480],
-  # pad at (114.838, 180.080)
-  ["M9",  114.838,  173.680],
-  ["M9",  114.838,  176.880],
-  ["M9",  114.838,  180.080],
-  ["M9",  114.838,  183.280],
-  ["M9",  114.838,  186.480],
-  # pad at (164.838, 180.080)
-  ["M9",  164.838,  173.680],
-  ["M9",  164.838,  176.880],
-  ["M9",  164.838,  180.080],
-  ["M9",  164.838,  183.280],
-  ["M9",  164.838,  186.480],
-  # pad at (214.838, 180.080)
-  ["M9",  214.838,  173.680],
-  ["M9",  214.838,  176.880],
-  ["M9",  214.838,  180.080],
-  ["M9",  214.838,  183.280],
-  ["M9",  214.838,  186.480],
+  # pad at (74.213, 30.080)
+  ["M9",   74.213,   23.680],
+  ["M9",   74.213,   26.880],
+  ["M9",   74.213,   30.080],
+  ["M9",   74.213,   33.280],
+  ["M9",   74.213,   36.480],
+  # pad at (124.213, 30.080)
+  ["M9",  124.213,   23.680],
+  ["M9",  124.213,   26.880],
+  ["M9",  124.213,   30.080],
+  ["M9",  124.213,   33.280],
+  ["M9",  124.213,   36.480],
+  # pad at (174.213, 30.080)
+  ["M9",  174.213,   23.680],
+  ["M9",  174.213,   26.880],
+  ["M9",  174.213,   30.080],
+  ["M9",  174.213,   33.280],
+  ["M9",  174.213,   36.480],
+  # pad at (224.213, 30.080)
+  ["M9",  224.213,   23.680],
+  ["M9",  224.213,   26.880],
+  ["M9",  224.213,   30.080],
+  ["M9",  224.213,   33.280],
+  ["M9",  224.213,   36.480],
+  # pad at (24.213, 80.080)
+  ["M9",   24.213,   73.680],
+  ["M9",   24.213,   76.880],
+  ["M9",   24.213,   80.080],
+  ["M9",   24.213,   83.280],
+  ["M9",   24.213,   86.480],
+  # pad at (74.213, 80.080)
+  ["M9",   74.213,   73.680],
+  ["M9",   74.213,   76.880],
+  ["M9",   74.213,   80.080],
+  ["M9",   74.213,   83.280],
+  ["M9",   74.213,   86.480],
+  # pad at (124.213, 80.080)
+  ["M9",  124.213,   73.680],
+  ["M9",  124.213,   76.880],
+  ["M9",  124.213,   80.080],
+  ["M9",  124.213,   83.280],
+  ["M9",  124.213,   86.480],
+  # pad at (174.213, 80.080)
+  ["M9",  174.213,   73.680],
+  ["M9",  174.213,   76.880],
+  ["M9",  174.213,   80.080],
+  ["M9",  174.213,   83.280],
+  ["M9",  174.213,   86.480],
+  # pad at (224.213, 80.080)
+  ["M9",  224.213,   73.680],
+  ["M9",  224.213,   76.880],
+  ["M9",  224.213,   80.080],
+  ["M9",  224.213,   83.280],
+  ["M9",  224.213,   86.480],
+  # pad at (24.213, 130.080)
+  ["M9",   24.213,  123.680],
+  ["M9",   24.213,  126.880],
+  ["M9",   24.213,  130.080],
+  ["M9",   24.213,  133.280],
+  ["M9",   24.213,  136.480],
+  # pad at (74.213, 130.080)
+  ["M9",   74.213,  123.680],
+  ["M9",   74.213,  126.880],
+  ["M9",   74.213,  130.080],
+  ["M9",   74.213,  133.280],
+  ["M9",   74.213,  136.480],
+  # pad at (124.213, 130.080)
+  ["M9",  124.213,  123.680],
+  ["M9",  124.213,  126.880],
+  ["M9",  124.213,  130.080],
+  ["M9",  124.213,  133.280],
+  ["M9",  124.213,  136.480],
+  # pad at (174.213, 130.080)
+  ["M9",  174.213,  123.680],
+  ["M9",  174.213,  126.880],
+  ["M9",  174.213,  130.080],
+  ["M9",  174.213,  133.280],
+  ["M9",  174.213,  136.480],
+  # pad at (224.213, 130.080)
+  ["M9",  224.213,  123.680],
+  ["M9",  224.213,  126.880],
+  ["M9",  224.213,  130.080],
+  ["M9",  224.213,  133.280],
+  ["M9",  224.213,  136.480],
+  # pad at (24.213, 180.080)
+  ["M9",   24.213,  173.680],
+  ["M9",   24.213,  176.880],
+  ["M9",   24.213,  180.080],
+  ["M9",   24.213,  183.280],
+  ["M9",   24.213,  186.480],
+  # pad at (74.213, 180.080)
+  ["M9",   74.213,  173.680],
+  ["M9",   74.213,  176.880],
+  ["M9",   74.213,  180.080],
+  ["M9",   74.213,  183.280],
+  ["M9",   74.213,  186.480],
+  # pad at (124.213, 180.080)
+  ["M9",  124.213,  173.680],
+  ["M9",  124.213,  176.880],
+  ["M9",  124.213,  180.080],
+  ["M9",  124.213,  183.280],
+  ["M9",  124.213,  186.480],
+  # pad at (174.213, 180.080)
+  ["M9",  174.213,  173.680],
+  ["M9",  174.213,  176.880],
+  ["M9",  174.213,  180.080],
+  ["M9",  174.213,  183.280],
+  ["M9",  174.213,  186.480],
+  # pad at (224.213, 180.080)
+  ["M9",  224.213,  173.680],
+  ["M9",  224.213,  176.880],
+  ["M9",  224.213,  180.080],
+  ["M9",  224.213,  183.280],
+  ["M9",  224.213,  186.480],
 ]
 sources.VSS = [
   # pad at (21.088, 34.390)
@@ -366,6 +379,14 @@ build   = "python3 tests/faults/wide_die.py"
 command = "make -f Makefile -f tests/faults/faults.mk utilization_check"
 says    = "FAIL aspect"
 needs   = ["build/kanpur_sst/place.def"]
+release = true
+
+[[fault]]
+name    = "supply_width_wide_strap"
+build   = "python3 tests/faults/wide_supply_strap.py build/kanpur_sst/final.def"
+command = "make -f Makefile -f tests/faults/faults.mk supply_width_check"
+says    = "FAIL supply_width M9"
+needs   = ["build/kanpur_sst/final.def"]
 release = true
 
 # The IR fault damages the report of the whole sign-off run, so the
