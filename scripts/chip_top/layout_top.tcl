@@ -36,6 +36,7 @@ set copy_grid        {0.432 2.16}
 # 4 x 4 cuts.
 set strap_width      4.0
 set strap_pitch      25.0
+set joiner_width     2.0
 set bump_spacing     3.0
 set via_cut_limit    4
 
@@ -320,7 +321,8 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # Supply-layer straps in the gaps between the columns of copies join
-# the rows into one grid.
+# the rows into one grid. They keep to the supply layer's 2 um maximum
+# width, as the block's own straps do.
 set strap_bottom [lindex [lindex $straps 0 1] 1]
 set strap_top    [lindex [lindex $straps end 1] 3]
 set edges [list [$core xMin]]
@@ -331,9 +333,10 @@ lappend edges [$core xMax]
 set joiners {}
 foreach {left right} $edges {
   set centre [expr {($left + $right) / 2}]
-  set offset [expr {$strap / 4}]
-  foreach net [list $vdd $vss] x1 [list [expr {$centre - $offset - $strap}] [expr {$centre + $offset}]] {
-    set rect [list $x1 $strap_bottom [expr {$x1 + $strap}] $strap_top]
+  set joiner [dbu $joiner_width]
+  set offset [expr {$joiner / 2}]
+  foreach net [list $vdd $vss] x1 [list [expr {$centre - $offset - $joiner}] [expr {$centre + $offset}]] {
+    set rect [list $x1 $strap_bottom [expr {$x1 + $joiner}] $strap_top]
     add_shape $net $supply_layer $rect
     lappend joiners [list $net $rect]
   }
