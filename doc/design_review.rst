@@ -315,17 +315,21 @@ layout of its first build (run 17). The cases below were found.
      - high
      - Pads of the compact outline may reach half a pad past the die edge,
        as the chip's bump grid runs on past the block. The drop of the same
-       layout fell to 1.51% on VDD and 1.27% on VSS.
-     - sign-off ir, run 18
+       layout fell to 1.51% on VDD and 1.27% on VSS. On the 2 um grid of
+       release 1.1.1 it is 1.42% on both, and with every pad inside the die
+       edge 4.31% on VDD and 3.21% on VSS (run 21), so the finding stays
+       open.
+     - sign-off ir, runs 18 and 21
    * - C6
      - The PLL ground strap on M9 is 16 um wide. The kit deck's M9 width
        rule marks it, and the sign-off DRC, which samples windows, found it
        in the compact outline only.
      - high
-     - The compact outline splits the strap into three 4 um straps. The
-       release outline keeps its layout, which must rebuild byte for byte,
-       and the marker stands there as a known weakness.
-     - sign-off drc, run 18, and the window check of run 17
+     - Release 1.1.1 draws every M9 strap of both outlines 2 um wide,
+       the kit's stated maximum, with the PLL ground on three straps that
+       continue core VSS columns. The deck on M8 to M9 of the whole layout
+       gives no marker, where release 1.1 gave this one.
+     - supply width check and the deck run of run 21
    * - C7
      - Section 12.2 gave the rows beside both gaps, the move of the logic
        from under the carry table and the eight-copy saving wrongly, and

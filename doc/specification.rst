@@ -752,21 +752,41 @@ The supply grid and the bump feed points are derived by the same scripts.
 At 215.568 um a fifth column of whole 16 um pads misses the die by about
 1 um on each net, which left the elastic buffers 36 um from their pads
 and dropped 3.66% there. The chip's bump grid runs on past the block edge,
-so the compact pads may reach half a pad past it. This gives 18 VDD and
+so the compact pads may reach half a pad past it. This gives 19 VDD and
 15 VSS bump sites at the 50 um pitch, one of the VSS sites being the PLL
 ground, and the two ``VDD_PLL`` bumps stand on the PLL's own straps as in
-the release outline. The PLL ground of the compact outline is three M9
-straps of 4 um with 2 um gaps in place of one 16 um strap, since the kit's
-deck marks M9 wider than 4 um. The core total of
-section 13 comes to about 1.4 W/mm2 over its 0.038 mm2. Every area and the macro sizes rest on the abstract SRAM models, so
-they are estimates.
+the release outline. Both outlines have the grid of section 13. The core
+total of section 13 comes to about 1.4 W/mm2 over its 0.038 mm2. Every
+area and the macro sizes rest on the abstract SRAM models, so they are
+estimates.
 
 13 Power
 ========
 
 The core grid uses M1 and M2 rails, M5 and M6 straps, and M7 to M9 straps up
-to the bump feed points. Macro supply stripes on M4 are tied by M5 straps. The
-estimated budget at SS is listed below.
+to the bump feed points. Macro supply stripes on M4 are tied by M5 straps.
+Every supply shape on M8 and M9, merged on its layer, is at most 2.000 um
+wide, the kit's maximum width of those layers (rules M8.W.5 and M9.W.5 of
+its DRC deck, and the M8 ``MAXWIDTH`` of its technology LEF). The kit's
+deck checks only for metal wider than 4 um, so the project's own width
+check holds the layout to 2.000 um, and the sign-off DRC stays the check of
+every other rule. The straps above the signal layers are listed below.
+
+=====  ===============================  =========  ===============================
+Layer  Straps                           Width      Pitch
+=====  ===============================  =========  ===============================
+M7     VDD and VSS                      0.544 um   5.4 um for each net
+M8     VDD and VSS                      2.000 um   12.5 um for each net
+M9     VDD and VSS                      2.000 um   6.25 um for each net, the nets
+                                                   alternating every 3.125 um
+M9     PLL ground, on the core VSS      2.000 um   three, 6.25 um apart, centred
+       columns over the PLL                        on the PLL
+M9     ``VDD_PLL``                      1.6 um     two, 24 um apart
+=====  ===============================  =========  ===============================
+
+The M9 metal of each net is that of the 4 um straps at 12.5 um of releases
+1.0 to 1.1, and every crossing of an M8 and an M9 strap of one net carries
+a via array. The estimated budget at SS is listed below.
 
 ==========================================  ===========
 Consumer                                    Power (mW)

@@ -10,11 +10,11 @@ kanpur_sst,core_area_um2,44305.9
 kanpur_sst,die_area_um2,45223.7
 kanpur_sst,excepted_endpoints,128
 kanpur_sst,exceptions,24
-kanpur_sst,hold_slack_ns,0.002063
+kanpur_sst,hold_slack_ns,0.002129
 kanpur_sst,max_delays_ns,4.868
 kanpur_sst,period_ns,6.944
 kanpur_sst,power_mw,141.716
-kanpur_sst,setup_slack_ns,0.028404
+kanpur_sst,setup_slack_ns,0.028326
 kanpur_sst,synth_cells,51124
 kanpur_sst,timed_endpoints,123727
 kanpur_sst,wire_length_um,666000
@@ -29,11 +29,11 @@ kanpur_sst-compact,core_area_um2,37914.1
 kanpur_sst-compact,die_area_um2,38763.4
 kanpur_sst-compact,excepted_endpoints,128
 kanpur_sst-compact,exceptions,24
-kanpur_sst-compact,hold_slack_ns,0.006922
+kanpur_sst-compact,hold_slack_ns,0.00692
 kanpur_sst-compact,max_delays_ns,4.868
 kanpur_sst-compact,period_ns,6.944
-kanpur_sst-compact,power_mw,141
-kanpur_sst-compact,setup_slack_ns,0.03956
+kanpur_sst-compact,power_mw,140.999
+kanpur_sst-compact,setup_slack_ns,0.039492
 kanpur_sst-compact,synth_cells,51124
 kanpur_sst-compact,timed_endpoints,123583
 kanpur_sst-compact,wire_length_um,620730
