@@ -14,7 +14,7 @@ block (``kanpur_sst``) of about 51,000 cells with 16 ``fakeram_256x64`` and 4
 ``fakeregfile_128x64`` SRAM macros and the channel PLL ``u_pll``
 (``channel_pll``) as a black box at its southwest corner. It runs at
 1.152 GHz (868 ps) from its own PLL and is the clock source of its channel.
-The render ASIC places it eight times and never opens it. Release 1.1
+The render ASIC places it eight times and never opens it. Release 1.1.1
 hands it over in two outlines of the same netlist, the release outline of
 sections 2 to 10 and the compact outline of section 11. Each copy locks to
 the line reference of its own channel, so the copies share no clock and no
@@ -37,12 +37,18 @@ Run    Made                                                           Record
 19     compact views and their eight-copy top                         Run 19: compact views at the eight-copy top
 20     release 1.1: clean rebuild of both outlines, sign-off and      Run 20: release 1.1
        release runs
+21     supply straps on M9 at 2 um, width check, drop trials          Run 21: top supply metal held to 2 um
+22     release 1.1.1: clean rebuild of both outlines, sign-off and    Run 22: release 1.1.1
+       release runs, views and their eight-copy top
 =====  =============================================================  ==============================================
 
 Runs 11 and 12 first read the layout of run 08 and describe how the views and
 the test top are made. Their scripts were rerun unchanged on the run 10
-layout, and every figure of the views, the forwarded clocks and the test top
-in this note comes from that rebuild, named run 10 views below. Every timing,
+layout, and the figures of the views, the forwarded clocks and the test top
+in this note come from that rebuild, named run 10 views below. Release 1.1.1
+changed only the supply metal above M8 (run 21). Its views (run 22) give the
+supply pins and bump sites of section 5, and their clock arrivals lie
+within 0.2 ps of the run 10 views. Every timing,
 power and drop figure rests on the abstract SRAM models and the project's PLL
 views, so each is an estimate.
 
@@ -52,7 +58,7 @@ views, so each is an estimate.
 The text views that the chip reads are committed in ``handoff/`` with each
 release, so that the chip takes them from a release rather than from a
 build. ``make handoff`` writes every view into ``handoff/`` in the build
-folder from the final database of the ``finish`` stage and the sign-off
+folder from the final database of the ``supply`` stage and the sign-off
 extraction, with the scripts in ``flow/``, and ``make handoff-views`` copies
 the generated text views into the committed folder. Each generated view
 starts with a banner that names its generator and holds no date or path, so
@@ -84,7 +90,7 @@ sizes and SHA-256, and the release record gives them for each release.
 =====================================  ===============================================  ===============================
 File in the build's ``handoff/``       Contents                                         Written by
 =====================================  ===============================================  ===============================
-kanpur_sst.gds                         merged layout, SRAM macros and PLL left empty    copy of the ``finish`` GDS
+kanpur_sst.gds                         merged layout, SRAM macros and PLL left empty    copy of the final GDS    
 kanpur_sst.v                           netlist of the final database                    write_abstract.tcl
 kanpur_sst_ss.spef, _tt, _ff           parasitics, one file per corner                  copy of the sign-off extraction
 reports/arcs_*.rpt                     arcs of each model and who wrote them            write_model_arcs.py
@@ -188,22 +194,25 @@ other net 3 um from the ``VDD_PLL`` bumps.
 ====================
 
 The three supply pins are on M9, and the chip joins them from the bump layer
-above. They are listed below (run 10 views).
+above. Every M9 shape is at most 2.000 um wide, the kit's maximum for M8 and
+M9, and a chip grid that lands on them should keep to the same rule. The
+pins are listed below (release 1.1.1 views, run 22).
 
 =========  ======  ================================================================  ===================
 Pin        Type    Shapes on M9 (um)                                                 Chip connection
 =========  ======  ================================================================  ===================
-VDD        power   19 straps 4.0 wide at 12.5 pitch, centres at x = 2.338 + 12.5 n,  core bumps
-                   the 4 west of x = 42 starting at y = 37.088
-VSS        ground  18 straps 4.0 wide at 12.5 pitch, centres at x = 8.588 + 12.5 n,  core bumps
-                   the 4 west of x = 48 starting at y = 37.088
-VSS        ground  PLL ground strap 16.0 x 21.6 at x = 13.088 to 29.088, y = 7.764     one bump of its own
-                   to 29.364, bridged at 4.0 wide to the core strap at x = 21.088
+VDD        power   36 straps 2.0 wide at 6.25 pitch, centres at x = 5.463 + 6.25 n,  core bumps
+                   the 7 west of x = 45 starting at y = 37.088
+VSS        ground  36 straps 2.0 wide at 6.25 pitch, centres at x = 8.588 + 6.25 n,  core bumps
+                   the 7 west of x = 48 starting at y = 37.088
+VSS        ground  PLL ground, 3 straps 2.0 x 21.6, centres at x = 14.838, 21.088    one bump of its own
+                   and 27.338, y = 7.764 to 29.364, each continued to the core
+                   strap above it
 VDD_PLL    power   2 straps 1.6 x 21.6, centres at x = 9.088 and 33.088, y = 2.804     two bumps of its own
                    to 24.404
 =========  ======  ================================================================  ===================
 
-The PLL ground strap is a second port of the VSS pin. ``VDD_PLL`` is at core
+The PLL ground straps are a second port of the VSS pin. ``VDD_PLL`` is at core
 voltage and must be connected to its own two bumps and nothing else, never to
 the chip's VDD grid, and each copy needs its own PLL ground bump.
 
@@ -228,12 +237,13 @@ its view.
 ``scripts/bump_sites.py`` from the routed DEF for the ``[power]`` sources of
 the sign-off configuration. The static drop of section 9 was computed with
 16 um bumps at the sites below, each fed as 5 points along the M9 strap under
-it, and the chip's bumps should stand on the same sites or closer together.
+its centre, and the chip's bumps should stand on the same sites or closer
+together.
 
 =========  =====  =====================================================================
-Net        Bumps  Sites (um), run 10 layout
+Net        Bumps  Sites (um), run 22 layout
 =========  =====  =====================================================================
-VDD        19     x = 14.838 + 50 m, y = 30.080 + 50 n, except (14.838, 30.080)
+VDD        19     x = 24.213 + 50 m, y = 30.080 + 50 n, except (24.213, 30.080)
 VSS        15     x = 8.588 + 50 m, y = 55.080 + 50 n
 VSS        1      PLL ground, (21.088, 34.390)
 VDD_PLL    2      (9.088, 13.604) and (33.088, 13.604)
@@ -463,13 +473,14 @@ these figures to the abstract Liberty power of each macro, so each SRAM
 counts 4.7 mW and each register file 7.6 mW, and the drop below overstates
 the specification's case. The ``VDD_PLL`` drop comes from the PLL view's
 4 mW alone. The static drop with ideal supplies at the bump sites of
-section 5, against the 2% limit, is given below (run 15, an estimate).
+section 5, against the 2% limit, is given below (run 22, an estimate). On
+the 4 um straps of release 1.1 it was 1.16% on VDD and 1.24% on VSS (run 15).
 
 =========  ======================  ==================  ================================================
 Net        Load                    Drop                Worst place (um)
 =========  ======================  ==================  ================================================
-VDD        all but the PLL         1.16% (7.33 mV)     ``u_lane_input1.u_buffer_high.u_macro`` (16.06, 108.96)
-VSS        the whole block         1.24% (7.81 mV)     ``u_lane_input0.u_buffer_high.u_macro`` (16.06, 175.968)
+VDD        all but the PLL         1.69% (10.66 mV)    ``u_lane_input1.u_buffer_high.u_macro`` (16.06, 108.96)
+VSS        the whole block         1.51% (9.53 mV)     ``u_lane_input0.u_buffer_high.u_macro`` (16.06, 175.968)
 VDD_PLL    the PLL                 0.61% (3.81 mV)     ``u_pll`` (21.088, 13.604)
 =========  ======================  ==================  ================================================
 
@@ -478,26 +489,30 @@ VDD_PLL    the PLL                 0.61% (3.81 mV)     ``u_pll`` (21.088, 13.604
 
 The current status of the block stands in the status section of the
 project's README. The sign-off figures of the release outline in release
-1.1 are given below, with timing in ps, and every timing figure is an
-estimate. Runs 16 and 20 rebuilt the run 10 layout unchanged, so their
-timing figures equal run 10's. The compact outline's figures are those of
-section 11.
+1.1.1 are given below, with timing in ps, and every timing figure is an
+estimate. Run 22 gave the run 10 layout, rebuilt unchanged up to M8, the
+supply metal of run 21. The compact outline's figures are those of section
+11.
 
 ============================================  ==================================  ===
 Figure                                        Value                               Run
 ============================================  ==================================  ===
-whole sign-off run                            SIGNOFF PASS, 30 checks passed      20
-release run                                   SIGNOFF PASS, 31 checks passed      20
-committed views equal to the build            14 of 14                            20
-planted faults caught                         9 of 9                              20
-setup slack, func, SS, TT, FF                 +28.4, +189.6, +245.2               20
-setup slack, bypass, SS, TT, FF               +764.1, +800.4, +820.1              20
-setup slack, shift, SS, TT, FF                +3,483.5, +3,655.7, +3,753.2        20
-hold slack, func and bypass, SS, TT, FF       +28.1, +13.2, +2.1                  20
-hold slack, shift, SS, TT, FF                 +14.6, +12.0, +2.1                  20
-router violations and judged DRC markers      0 and 0                             20
-DRC deck windows run                          96 of 480                           20
-own checks                                    every one passed                    20
+whole sign-off run                            SIGNOFF PASS, 30 checks passed,     22
+                                              ``lock`` not applicable
+release run                                   SIGNOFF PASS, 32 checks passed      22
+layout against release 1.1 (``frozen``)       0 cells changed, VDD and VSS        22
+                                              rerouted, M1 to V7 unchanged
+committed views equal to the build            14 of 14                            22
+planted faults caught                         10 of 10                            22
+setup slack, func, SS, TT, FF                 +28.3, +189.0, +245.7               22
+setup slack, bypass, SS, TT, FF               +764.1, +800.4, +820.1              22
+setup slack, shift, SS, TT, FF                +3,483.4, +3,655.6, +3,753.1        22
+hold slack, func and bypass, SS, TT, FF       +28.1, +13.3, +2.1                  22
+hold slack, shift, SS, TT, FF                 +16.4, +13.3, +2.1                  22
+router violations and judged DRC markers      0 and 0                             22
+DRC deck windows run                          96 of 480                           22
+M8 and M9 shapes wider than 2.000 um          0                                   22
+own checks                                    every one passed                    22
 ============================================  ==================================  ===
 
 Run 10 was built under the present constraints, which hold no exceptions on
@@ -505,36 +520,34 @@ the synchronizer first stages, so the bypass and shift views come from the
 constraints that the layout was repaired under. The release and the items
 that stay open are listed below.
 
-* Release 1.1 (run 20) rebuilt both outlines and their views from a clean
-  checkout, reran every check with the release bars, compared the committed
+* Release 1.1.1 (run 22) rebuilt both outlines and their views from a
+  clean checkout, compared each final layout with release 1.1's finished
+  database, reran every check with the release bars, compared the committed
   views and the figures of ``runs/signoff.csv`` with the build, and planted
-  the nine faults of the own checks and the testbench in each outline, and
+  the ten faults of the own checks and the testbench in each outline, and
   passed. What follows stays open after it.
-* The release outline's PLL ground strap is 16 um wide on M9, and the kit
-  deck marks M9 wider than 4 um. The sampled DRC windows of the sign-off
-  runs never covered it, and a run of the deck on a clip of the release GDS
-  around the PLL gave the marker (run 17). The release layout is kept byte
-  for byte, so the marker stands there. The compact outline splits the strap
-  into three 4 um straps.
+* The kit deck marks M8 and M9 only above 4 um, so the 2.000 um maximum of
+  section 5 rests on the project's supply width check and on a run of the
+  deck on M8 to M9 of the whole layout (run 21).
 * The worst hold slack is +2.1 ps at FF, and the test top reads the hold into
   the rasterizer at +6.0 ps in shift at FF (section 8).
 * The kit has no antenna rules. The drop is static, and the power leaves out
   glitches, because its activity comes from a simulation without delays.
 * The models were not read in another timer and the TT models not at the
   test top, and the flat copies ran for func at SS only. The test top was run
-  again on the release views of run 20 and gave the figures of section 8.
+  again on the release views of run 22 and gave the figures of section 8.
 
 11 Compact outline
 ==================
 
-Release 1.1 also hands over the block in a compact outline of 215.568 x
+Release 1.1.1 also hands over the block in a compact outline of 215.568 x
 179.820 um (38,763.4 um2), built from the same netlist at 62% starting
 utilization (kanpur-sst specification, section 12.2). The chip may place
 eight copies of either outline. Everything in sections 1 to 10 holds for the
 compact outline, with the differences given here. Its figures come from the
-layout of run 18, whose views run 19 placed at the eight-copy test top, and
-each rests on the abstract SRAM models and the project's PLL views, so each
-is an estimate.
+layout of run 18 with the supply metal of run 21, rebuilt in run 22, whose
+views run 22 placed at the eight-copy test top, and each rests on the
+abstract SRAM models and the project's PLL views, so each is an estimate.
 
 11.1 Views
 ----------
@@ -544,14 +557,14 @@ The committed text views of the compact outline stand in
 ``make OUTLINE=compact handoff`` writes them with the build products into
 ``build/kanpur_sst-compact/handoff/``. The chip clock template
 ``handoff/kanpur_sst_chip.sdc`` serves both outlines. The build products of
-run 19 are listed below.
+run 22 are listed below.
 
 =====================  ===========  ====================================================================
 File                   Bytes        SHA-256
 =====================  ===========  ====================================================================
-kanpur_sst.gds         107,649,018  9f0af80499a122bd809bf6190e747a7c1e1e1109065efa19e4e74f92f9da28ac
+kanpur_sst.gds         107,642,366  a58325965185b0c1696cebdbca091d863da87d4b1d65d50ec02498280239a740
 kanpur_sst.v           12,931,139   8e890e9ec149b6f3e72ec5397faeba5f6d4978a75b479e8d7d55c4de4f7965e4
-kanpur_sst_ss.spef     124,084,107  df261169b31858042a5e2cbbf6754a0f6a02b371f6771653fe1bba2f88378244
+kanpur_sst_ss.spef     124,082,995  0738c175e98f06e53ee759fb6b185f1a33964d5436325172c347c1303424edad
 =====================  ===========  ====================================================================
 
 The TT and FF SPEF files equal the SS file, as in the release outline.
@@ -580,32 +593,29 @@ Ports                                    Edge   Layer  Pins  Place
 11.3 Supplies and bumps
 -----------------------
 
-The supply pins on M9 are listed below.
+The supply pins on M9 are listed below (release 1.1.1 views, run 22).
 
 =========  ======  ================================================================  ===================
 Pin        Type    Shapes on M9 (um)                                                 Chip connection
 =========  ======  ================================================================  ===================
-VDD        power   17 straps 4.0 wide at 12.5 pitch, centres at x = 2.338 + 12.5 n,  core bumps
-                   the 4 west of x = 42 starting at y = 37.088
-VSS        ground  17 straps 4.0 wide at 12.5 pitch, centres at x = 8.588 + 12.5 n,  core bumps
-                   the 4 west of x = 48 starting at y = 37.088
-VSS        ground  PLL ground, 3 straps 4.0 x 21.6 at x = 13.088 to 29.088 with       one bump of its own
-                   2.0 gaps, y = 7.764 to 29.364, the middle one bridged to the
-                   core strap at x = 21.088
+VDD        power   34 straps 2.0 wide at 6.25 pitch, centres at x = 5.463 + 6.25 n,  core bumps
+                   the 7 west of x = 45 starting at y = 37.088
+VSS        ground  33 straps 2.0 wide at 6.25 pitch, centres at x = 8.588 + 6.25 n,  core bumps
+                   the 7 west of x = 48 starting at y = 37.088
+VSS        ground  PLL ground, 3 straps 2.0 x 21.6 as in section 5                   one bump of its own
 VDD_PLL    power   2 straps 1.6 x 21.6, as in section 5                              two bumps of its own
 =========  ======  ================================================================  ===================
 
 The static drop below was computed with the bump sites listed here. The
-west VDD pads reach 5.7 um past the die edge and the east VSS pads 1.0 um,
-so the chip's bump grid must run on past the block edges as far. Where it stops at the edge, the elastic buffers at the west
-edge are 36 um from their nearest pads, and the first build dropped 3.66%
-on VDD there (run 17).
+east VDD pads reach 4.1 um past the die edge and the east VSS pads 1.0 um,
+so the chip's bump grid must run on past the block edge as far. With every
+pad inside the die edge the drop rose to 4.31% on VDD and 3.21% on VSS at
+the west elastic buffers (run 21).
 
 =========  =====  =====================================================================
-Net        Bumps  Sites (um), run 18 layout
+Net        Bumps  Sites (um), run 22 layout
 =========  =====  =====================================================================
-VDD        18     x = 2.338 + 50 m, y = 17.580 + 50 n, except (2.338, 17.580) and
-                  (52.338, 17.580)
+VDD        19     x = 11.713 + 50 m, y = 17.580 + 50 n, except (11.713, 17.580)
 VSS        14     x = 8.588 + 50 m, y = 42.580 + 50 n, except (8.588, 42.580)
 VSS        1      PLL ground, (21.088, 34.390)
 VDD_PLL    2      (9.088, 13.604) and (33.088, 13.604)
@@ -624,15 +634,15 @@ The clock figures and the power of the compact outline are listed below
 against the release outline, from the PLL pin in ps.
 
 ========================================  ===================  ===================
-Figure                                    Release, run 10      Compact, run 18
+Figure                                    Release, run 22      Compact, run 22
 ========================================  ===================  ===================
-core insertion, func SS and FF            342.2 and 225.7      338.7 and 223.3
-core skew, func SS and FF                 61.4 and 46.1        54.1 and 41.1
+core insertion, func SS and FF            342.0 and 225.6      338.6 and 223.2
+core skew, func SS and FF                 61.3 and 46.1        54.1 and 41.1
 control insertion, func SS and FF         297.5 and 185.9      313.2 and 196.0
-reference registers, func SS and FF       339.0 and 215.2      353.6 and 224.7
-power on the workload at SS               141.7 mW (run 15)    141.0 mW
-static drop, VDD / VSS / VDD_PLL          1.16 / 1.24 / 0.61%  1.51 / 1.27 / 0.61%
-worst setup slack, func SS                +28.4                +39.6
+reference registers, func SS and FF       339.2 and 215.3      353.7 and 224.7
+power on the workload at SS               141.7 mW             141.0 mW
+static drop, VDD / VSS / VDD_PLL          1.69 / 1.51 / 0.61%  1.42 / 1.42 / 0.61%
+worst setup slack, func SS                +28.3                +39.5
 worst hold slack, FF                      +2.1                 +6.9
 ========================================  ===================  ===================
 
@@ -644,12 +654,12 @@ slack at SS and 213.0 ps of hold slack at FF (run 18).
 11.5 Eight copies
 -----------------
 
-The test top of run 19 placed eight copies of the compact abstract in two
+The test top of run 22 placed eight copies of the compact abstract in two
 rows of four and routed it as in section 3. Every signal net was routed
 (5,608 of 5,608) with no open and no router violation, every pin was reached
 from outside its copy, every M9 supply shape was reached from the Pad layer,
 and the PLL ground and the ``VDD_PLL`` isolation held in 8 of 8 copies. The
 model top met every neighbour check and agreed with the block within 1.7 ps
-beyond the clock-path credit. Its least hold slack is 29.5 ps into the
+beyond the clock-path credit. Its least hold slack is 29.4 ps into the
 rasterizer in shift at FF (6.0 ps for the release views), and its least setup
-slack in func at SS is 453.5 ps at ``trap_in0_data[0]``.
+slack in func at SS is 453.6 ps at ``trap_in0_data[0]``.

@@ -143,7 +143,44 @@ arrivals of the hand-off clock reports moved by at most 0.2 ps, the budget
 registers of the SDC views changed to nearby ones, and the arc lists of the
 models are unchanged.
 
-5 Not covered
+5 Whole runs
+============
+
+With the views built again (``make handoff``, ``make handoff-views``),
+``make signoff SIGNOFF_FLAGS=--record`` and the same for the compact
+outline ran the whole sign-off command and every own check, one outline at
+a time, in 20.7 and 20.4 minutes. Both ended as below, and every own check
+passed, the supply width check among them.
+
+::
+
+  PASS  frozen       22 of 22 items passed, 303 s
+  PASS  drc          3 of 3 items passed, 697 s
+  PASS  ir           3 of 3 items passed, 734 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS kanpur_sst: 30 passed; not applicable: antenna, levels, faults, record
+
+  PASS  frozen       22 of 22 items passed, 254 s
+  SIGNOFF PASS kanpur_sst-compact: 30 passed; not applicable: antenna, levels, faults, record
+
+The figures that moved against release 1.1 are given below.
+
+================================  ==================  ==================
+Figure                            Release             Compact
+================================  ==================  ==================
+Setup slack, func SS              +28.4 to +28.3 ps   +39.6 to +39.5 ps
+Hold slack, worst (FF)            +2.1 to +2.1 ps     +6.9 to +6.9 ps
+Hold slack, shift SS              +14.6 to +16.4 ps   unchanged
+Core insertion, func SS           342.2 to 342.0 ps   338.7 to 338.6 ps
+Core skew, func SS                61.4 to 61.3 ps     54.1 to 54.1 ps
+================================  ==================  ==================
+
+The eight-copy test top (``make chip-top``) passed on the new views of both
+outlines with every M9 shape reached from the Pad layer, the PLL ground and
+the ``VDD_PLL`` isolation in 8 of 8 copies, and least hold slacks of 6.0 ps
+(release) and 29.4 ps (compact).
+
+6 Not covered
 =============
 
 The width check covers M8 and M9 only, the layers whose stated maximum

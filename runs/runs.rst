@@ -7,12 +7,13 @@ Run record
 ===========
 
 The table lists every run that decided something. Runs 17 to 19 are of the
-compact outline, and run 20 rebuilt both outlines. The stage column gives the
-last stage reached, or the verdict of a whole sign-off run. Timing is at SS
-(0.63 V, 100 C) with 5% OCV and 26 ps setup uncertainty; hold is at FF.
-Figures before routing use ideal clocks and placement parasitics, and
-every figure rests on the abstract SRAM models and the project's own PLL
-views, so each one is an estimate.
+compact outline, run 20 rebuilt both outlines, run 21 redrew their M9 supply
+straps, and run 22 rebuilt both for release 1.1.1. The stage column gives
+the last stage reached, or the verdict of a whole sign-off run. Timing is at
+SS (0.63 V, 100 C) with 5% OCV and 26 ps setup uncertainty; hold is at FF.
+Figures before routing use ideal clocks and placement parasitics, and every
+figure rests on the abstract SRAM models and the project's own PLL views, so
+each one is an estimate.
 
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area um2   Record
@@ -39,6 +40,10 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 19    compact views, 8-copy top   routed top   n/a       n/a        n/a       0         0      n/a        `19`_
 20    release 1.1, release        passed       +28.4     0          +2.1      0         0      24,763     `20`_
 20    release 1.1, compact        passed       +39.6     0          +6.9      0         0      24,614     `20`_
+21    M9 straps 2 um, release     passed       +28.3     0          +2.1      0         0      24,763     `21`_
+21    M9 straps 2 um, compact     passed       +39.5     0          +6.9      0         0      24,614     `21`_
+22    release 1.1.1, release      passed       +28.3     0          +2.1      0         0      24,763     `22`_
+22    release 1.1.1, compact      passed       +39.5     0          +6.9      0         0      24,614     `22`_
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 
 .. _01: run01_first_synthesis.rst
@@ -60,3 +65,5 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 .. _18: run18_compact_signoff.rst
 .. _19: run19_compact_handoff.rst
 .. _20: run20_release_1_1.rst
+.. _21: run21_supply_grid.rst
+.. _22: run22_release_1_1_1.rst
