@@ -16,9 +16,17 @@ ifeq ($(filter release compact,$(OUTLINE)),)
 $(error OUTLINE is release or compact, not $(OUTLINE))
 endif
 OUT_SUFFIX   := $(if $(filter-out release,$(OUTLINE)),-$(OUTLINE))
-SIGNOFF_NAME := $(DESIGN)$(OUT_SUFFIX)
-SIGNOFF_RUN   = $(SIGNOFF) run signoff/$(DESIGN).toml -D outline=$(OUTLINE)
 
+# Release 1.2 is the routed block of release 1.1.1 with the functional
+# patch eco/readback_*; ECO=none builds and signs off the base alone.
+ECO          ?= readback
+ECO_SUFFIX   := $(if $(filter-out none,$(ECO)),-$(ECO))
+RUN_SUFFIX   := $(OUT_SUFFIX)$(ECO_SUFFIX)
+BASE_NAME    := $(DESIGN)$(OUT_SUFFIX)
+SIGNOFF_NAME := $(BASE_NAME)$(ECO_SUFFIX)
+SIGNOFF_RUN   = $(SIGNOFF) run signoff/$(DESIGN)$(subst -,_,$(ECO_SUFFIX)).toml -D outline=$(OUTLINE)
+
+BASE_DIR     := build/$(BASE_NAME)
 BUILD_DIR    := build/$(SIGNOFF_NAME)
 REPORT_DIR   := $(BUILD_DIR)/reports
 LOG_DIR      := $(BUILD_DIR)/logs
@@ -82,6 +90,14 @@ export DESIGN OUTLINE THREADS BUILD_DIR REPORT_DIR PLATFORM_DIR TECH_LEF CELL_LE
 export RTL_FILES := $(SYNTH_RTL)
 export SYNTH_SDC := $(SDC_FUNC)
 
+ifneq ($(ECO),none)
+FINAL_DB     := $(BUILD_DIR)/patch.odb
+include flow/eco.mk
+else
+FINAL_DB     := $(BUILD_DIR)/supply.odb
+endif
+export FINAL_DB
+
 # ======================================================================
 # Content stamps
 # ======================================================================
@@ -100,11 +116,13 @@ FORCE:
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl Makefile tools/tools.mk
 
+.PHONY: synth floorplan place cts route eco finish supply signoff early ci-flow check-floorplan clean
+
+ifeq ($(ECO),none)
+
 # ======================================================================
 # Synthesis
 # ======================================================================
-
-.PHONY: synth floorplan place cts route eco finish supply signoff early ci-flow check-floorplan clean
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -150,15 +168,21 @@ place: $(BUILD_DIR)/place.png
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.tcl
 	LAYOUT_DEF=$(BUILD_DIR)/place.def IMAGE=$@ $(call run_viewer,flow/image.tcl,$(LOG_DIR)/place_image.log)
 
+endif
+
+# ======================================================================
+# Final layout
+# ======================================================================
+
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 
 # Cells without a layout in the kit: the SRAM abstracts and the PLL.
 GDS_ALLOW_EMPTY := fake.*|channel_pll
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/supply.odb flow/merge_gds.py
+$(BUILD_DIR)/final.gds: $(FINAL_DB) flow/merge_gds.py
 	$(call run_merge,flow/merge_gds.py -rd def_file=$(BUILD_DIR)/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) -rd tech_lef=$(TECH_LEF) -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)",$(LOG_DIR)/merge_gds.log)
 
-$(BUILD_DIR)/final.png: $(BUILD_DIR)/supply.odb flow/image.tcl
+$(BUILD_DIR)/final.png: $(FINAL_DB) flow/image.tcl
 	LAYOUT_DEF=$(BUILD_DIR)/final.def IMAGE=$@ $(call run_viewer,flow/image.tcl,$(LOG_DIR)/final_image.log)
 
 # ======================================================================
@@ -171,6 +195,7 @@ check-floorplan: $(if $(filter $(BUILD_DIR)/place.def,$(CHECK_DEF)),$(BUILD_DIR)
 	CHECK_DEF=$(CHECK_DEF) $(call run_viewer,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log)
 	@grep -E "^(PASS|FAIL)" $(LOG_DIR)/check_floorplan.log
 
+ifeq ($(ECO),none)
 place-gate: $(BUILD_DIR)/place.odb
 	$(call run_router,flow/place_gate.tcl,$(LOG_DIR)/place_gate.log)
 	@tail -1 $(LOG_DIR)/place_gate.log
@@ -179,6 +204,7 @@ ci-flow: place place-gate check-floorplan
 
 early: $(BUILD_DIR)/place.odb
 	$(SIGNOFF_RUN) --early $(BUILD_DIR)/place.def
+endif
 
 # The whole sign-off run, then every own check; each one runs even when
 # an earlier one fails, and the target fails if any of them did.
@@ -203,26 +229,39 @@ clean:
 
 include scripts/checks_sim.mk
 include scripts/checks_target.mk
+ifeq ($(ECO),none)
 include tools/equivalence.mk
+endif
 
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
-.PHONY: ci ci-compact ci-layout function-check
+.PHONY: ci ci-base ci-compact ci-layout function-check
 
-function-check:
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_function$(OUT_SUFFIX)
+function-check: $(if $(ECO_SUFFIX),eco-sources)
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_function$(RUN_SUFFIX)
 
+ifeq ($(ECO),none)
 ci-layout: ci-flow equivalence
 	$(SIGNOFF_RUN) --early $(BUILD_DIR)/place.def --out build/signoff_early$(OUT_SUFFIX)
+else
+ci-layout:
+	$(MAKE) --no-print-directory ECO=none ci-layout
+endif
 
 # The compact outline is built through placement too, with its own
 # floorplan check, equivalence step and early sign-off run.
 ci-compact:
 	$(MAKE) --no-print-directory OUTLINE=compact ci-layout
 
-ci: function-check ci-layout xstate-check scan-shift-check ci-compact
+# The patch needs the routed base, so CI judges the patched sources and
+# the base's flow through placement, with its scan chains.
+ci-base:
+	$(MAKE) --no-print-directory ECO=none ci-layout scan-shift-check
+	$(MAKE) --no-print-directory ECO=none OUTLINE=compact ci-layout
+
+ci: function-check $(if $(ECO_SUFFIX),readback-mutants) xstate-check ci-base
 include scripts/checks_power.mk
 include flow/handoff.mk
 include flow/images.mk

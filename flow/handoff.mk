@@ -5,12 +5,12 @@
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func bypass shift
-FINAL_DB        := $(BUILD_DIR)/supply.odb
+FINAL_DB        ?= $(BUILD_DIR)/supply.odb
 
 # The models and clock figures are timed on the sign-off extraction of
 # the same layout, from a run of that check alone in a folder of its own,
 # which later sign-off runs leave in place.
-EXTRACTION_DIR  := build/signoff_extraction$(OUT_SUFFIX)
+EXTRACTION_DIR  := build/signoff_extraction$(RUN_SUFFIX)
 MODEL_SPEF_DIR  ?= $(EXTRACTION_DIR)/parasitics
 
 # ======================================================================
@@ -175,7 +175,7 @@ handoff-sums: $(addprefix $(HANDOFF_DIR)/,$(BUILD_PRODUCTS))
 # release run in the same folder would have emptied it first.
 .PHONY: release
 release: handoff
-	$(SIGNOFF_RUN) --release --out build/signoff_release$(OUT_SUFFIX)
+	$(SIGNOFF_RUN) --release --out build/signoff_release$(RUN_SUFFIX)
 
 # ======================================================================
 # Eight-copy test top

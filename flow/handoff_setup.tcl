@@ -89,7 +89,7 @@ foreach lib [concat $::env(CELL_LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
   }
   read_liberty $lib
 }
-read_db $build_dir/supply.odb
+read_db $::env(FINAL_DB)
 set ::clock_tree_built 1
 
 # ======================================================================

@@ -17,7 +17,9 @@ xstate-check:
 # Scan shift on the placed netlist
 # ======================================================================
 
-$(CHECKS_SIM_DIR)/scan/netlist.v: $(BUILD_DIR)/place.odb scripts/scan_shift_netlist.tcl
+SCAN_DB ?= $(BUILD_DIR)/place.odb
+
+$(CHECKS_SIM_DIR)/scan/netlist.v: $(SCAN_DB) scripts/scan_shift_netlist.tcl
 	@mkdir -p $(dir $@) $(LOG_DIR)
 	SCAN_DB=$< SCAN_OUT_DIR=$(dir $@) $(call run_router,scripts/scan_shift_netlist.tcl,$(LOG_DIR)/scan_shift_netlist.log)
 

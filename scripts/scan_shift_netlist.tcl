@@ -40,9 +40,9 @@ proc chain_next {net} {
         lappend found [list flop $inst $inversions]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list latch $inst $inversions]
-      } elseif {$depth < 6 && [regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+      } elseif {$depth < 16 && [regexp {^(BUF|HB)} $master] && $pin eq "A"} {
         lappend queue [list [[$inst findITerm Y] getNet] $inversions [expr {$depth + 1}]]
-      } elseif {$depth < 6 && [regexp {^INV} $master] && $pin eq "A"} {
+      } elseif {$depth < 16 && [regexp {^INV} $master] && $pin eq "A"} {
         lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}] [expr {$depth + 1}]]
       }
     }

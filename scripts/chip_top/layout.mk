@@ -2,8 +2,7 @@
 # layout.mk : eight-copy test top of the block abstract
 # ----------------------------------------------------------------------
 
-CHIP_TOP_DIR     := build/chip_top$(OUT_SUFFIX)
-CHIP_TOP_SOURCE  ?= $(BUILD_DIR)
+CHIP_TOP_DIR     := build/chip_top$(RUN_SUFFIX)
 CHIP_TOP_THREADS ?= 3
 
 CHIP_TOP_BLOCK   := $(CHIP_TOP_DIR)/block
@@ -20,7 +19,7 @@ endif
 .PHONY: chip-top-layout
 chip-top-layout: $(CHIP_TOP_DEF) $(CHIP_TOP_IMAGE)
 
-$(CHIP_TOP_BLOCK)/supply.odb $(CHIP_TOP_LEF) $(CHIP_TOP_DEF) $(CHIP_TOP_IMAGE): THREADS = $(CHIP_TOP_THREADS)
+$(CHIP_TOP_BLOCK)/final.odb $(CHIP_TOP_LEF) $(CHIP_TOP_DEF) $(CHIP_TOP_IMAGE): THREADS = $(CHIP_TOP_THREADS)
 
 # ======================================================================
 # Copy of the final layout
@@ -28,17 +27,17 @@ $(CHIP_TOP_BLOCK)/supply.odb $(CHIP_TOP_LEF) $(CHIP_TOP_DEF) $(CHIP_TOP_IMAGE): 
 
 # The final layout is read, never made, so no layout stage reruns. The
 # copy keeps its date while the final layout is unchanged.
-$(CHIP_TOP_BLOCK)/supply.odb: FORCE
+$(CHIP_TOP_BLOCK)/final.odb: FORCE
 	@mkdir -p $(@D)
-	@cmp -s $(CHIP_TOP_SOURCE)/supply.odb $@ || cp $(CHIP_TOP_SOURCE)/supply.odb $@
+	@cmp -s $(FINAL_DB) $@ || cp $(FINAL_DB) $@
 
 # ======================================================================
 # Abstract
 # ======================================================================
 
-$(CHIP_TOP_LEF): $(CHIP_TOP_BLOCK)/supply.odb flow/write_abstract.tcl flow/abstract_supply.tcl flow/handoff_setup.tcl
+$(CHIP_TOP_LEF): $(CHIP_TOP_BLOCK)/final.odb flow/write_abstract.tcl flow/abstract_supply.tcl flow/handoff_setup.tcl
 	@mkdir -p $(@D) $(CHIP_TOP_LOGS)
-	BUILD_DIR=$(CHIP_TOP_BLOCK) HANDOFF_DIR=$(@D) HANDOFF_CORNER=ss \
+	BUILD_DIR=$(CHIP_TOP_BLOCK) FINAL_DB=$(CHIP_TOP_BLOCK)/final.odb HANDOFF_DIR=$(@D) HANDOFF_CORNER=ss \
 	  $(call run_router,flow/write_abstract.tcl,$(CHIP_TOP_LOGS)/abstract.log)
 	@grep -h "abstract_supply:" $(CHIP_TOP_LOGS)/abstract.log
 
