@@ -1,0 +1,172 @@
+# ----------------------------------------------------------------------
+# release.toml : patched release outline, files, frozen layout and views
+# ----------------------------------------------------------------------
+
+name   = "kanpur_sst-readback"
+design = "build/kanpur_sst-readback/src/design.json"
+
+# ======================================================================
+# Built files
+# ======================================================================
+
+# The synthesis of the patched RTL is the reference of equiv, and the
+# design's RTL is the patched copy.
+[files]
+synth = "build/kanpur_sst-readback/synth.v"
+def   = "build/kanpur_sst-readback/final.def"
+gds   = "build/kanpur_sst-readback/final.gds"
+
+# ======================================================================
+# Functional patch
+# ======================================================================
+
+# The patch adds cells in free sites of the routed release 1.1.1 block,
+# which make rebuilds from the frozen sources, and routes only the nets
+# that it touches. Fillers near the new cells give way and are placed
+# again, so the base layers change.
+[frozen]
+start  = "build/kanpur_sst/final.def"
+keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+except = ["u_ctrl_regs.g_setting*", "u_ctrl_regs.setting_last*", "u_ctrl_regs.setting_copy*"]
+reason = "the 45 flip-flops of the setting readback are new sinks of the control clock, hung on leaf nets of its tree"
+
+# ======================================================================
+# Committed hand-off views
+# ======================================================================
+
+# make handoff builds each from the patched layout and the sign-off
+# extraction (the chip clock template is copied), and the release run
+# compares the committed copy with it.
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst.lef"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst.lef"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_ss.lib"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_tt.lib"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_ff.lib"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_bypass_ss.lib"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_bypass_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_bypass_tt.lib"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_bypass_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_bypass_ff.lib"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_bypass_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_shift_ss.lib"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_shift_tt.lib"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_shift_ff.lib"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_shift_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_func.sdc"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_bypass.sdc"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_bypass.sdc"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_shift.sdc"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/kanpur_sst_chip.sdc"
+built     = "build/kanpur_sst-readback/handoff/kanpur_sst_chip.sdc"
+
+# ======================================================================
+# Faults in the own checks of the layout
+# ======================================================================
+
+# Each fault damages a built file of the copy and runs one own check
+# through tests/faults/faults.mk on two threads. make takes place.odb as
+# made (-o), so that no layout stage reruns in the copy.
+
+[[fault]]
+name    = "floorplan_macro_in_pll_halo"
+build   = "python3 tests/faults/macro_in_pll_halo.py"
+command = "make -f Makefile -f tests/faults/faults.mk check-floorplan -o build/kanpur_sst/place.odb || { grep '^FAIL' build/kanpur_sst/logs/check_floorplan.log; false; }"
+says    = "FAIL macro.buffer_above_pll"
+needs   = ["build/kanpur_sst/place.def"]
+release = true
+
+# The chain list is traced before the damage, so it still gives the
+# chain its full length.
+[[fault]]
+name    = "scan_shift_input_tied"
+build   = "make -f Makefile -f tests/faults/faults.mk build/kanpur_sst-readback/checks_sim/scan/netlist.v -o build/kanpur_sst-readback/patch.odb && python3 tests/faults/scan_input_tied.py build/kanpur_sst-readback/checks_sim/scan/netlist.v"
+command = "make -f Makefile -f tests/faults/faults.mk scan-shift-check -o build/kanpur_sst-readback/patch.odb"
+says    = "FAIL: scan shift"
+needs   = ["build/kanpur_sst-readback/patch.odb"]
+release = true
+
+[[fault]]
+name    = "clock_tree_weak_buffers"
+build   = "python3 tests/faults/weak_clock_buffers.py build/kanpur_sst-readback/final.def"
+command = "make -f Makefile -f tests/faults/faults.mk clock_tree_func_fast"
+says    = "FAIL func/fast core insertion"
+needs   = ["build/kanpur_sst-readback/final.def", "build/kanpur_sst-readback/handoff/kanpur_sst_ff.spef"]
+release = true
+
+[[fault]]
+name    = "slvt_every_cell"
+build   = "python3 tests/faults/slvt_cells.py build/kanpur_sst-readback/final.def"
+command = "make -f Makefile -f tests/faults/faults.mk slvt_share"
+says    = "FAIL slvt_share"
+needs   = ["build/kanpur_sst-readback/final.def"]
+release = true
+
+[[fault]]
+name    = "utilization_wide_die"
+build   = "python3 tests/faults/wide_die.py"
+command = "make -f Makefile -f tests/faults/faults.mk utilization_check"
+says    = "FAIL aspect"
+needs   = ["build/kanpur_sst/place.def"]
+release = true
+
+[[fault]]
+name    = "supply_width_wide_strap"
+build   = "python3 tests/faults/wide_supply_strap.py build/kanpur_sst-readback/final.def"
+command = "make -f Makefile -f tests/faults/faults.mk supply_width_check"
+says    = "FAIL supply_width M9"
+needs   = ["build/kanpur_sst-readback/final.def"]
+release = true
+
+# The IR fault damages the report of the whole sign-off run, so the
+# release run writes a folder of its own (make release).
+[[fault]]
+name    = "ir_pll_drop_raised"
+build   = "python3 tests/faults/raise_ir_drop.py build/signoff/kanpur_sst-readback/report.json"
+command = "make -f Makefile -f tests/faults/faults.mk ir_check"
+says    = "FAIL ir_drop VDD_PLL"
+needs   = ["build/signoff/kanpur_sst-readback/report.json"]
+release = true
+
+[[fault]]
+name    = "vddpll_joined_to_vdd"
+build   = "python3 tests/faults/vdd_pll_joined.py build/kanpur_sst-readback/final.def"
+command = "make -f Makefile -f tests/faults/faults.mk vddpll_isolation"
+says    = "FAIL shapes.no_contact"
+needs   = ["build/kanpur_sst-readback/final.def"]
+release = true
