@@ -225,8 +225,9 @@ clock structure or the constraints, not a limit or a measuring point.
 4 Release findings
 ==================
 
-The mutants check of the release 1.0 sign-off run left one mutant alive. The
-case below stands in release 1.0.1, whose RTL is that of release 1.0.
+The mutants check of the release 1.0 sign-off run left one mutant alive,
+and the case stands in release 1.0.1, whose RTL is that of release 1.0.
+Release 1.2 fixes the second case below.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +252,19 @@ case below stands in release 1.0.1, whose RTL is that of release 1.0.
        needs these fields, or drop them. Tag and crossings alone take 54
        bits, so a way would then fit one ``fakeram_256x64`` instead of two.
      - every run with carries, ``+test=seams`` for the mutant
+   * - F2
+     - PLL_CONFIG reads back the last accepted write, and its reset value
+       after ``ctrl_rst_n``, while the PLL keeps running the setting of the
+       reference domain. Software cannot read what the PLL runs, after a
+       return from bypass or after a control reset that met a request.
+     - medium
+     - Fixed in release 1.2 as a patch of the routed release 1.1.1 layout
+       (specification, sections 11.1 and 12.3). Each setting bit is
+       synchronized into the control domain and a copy takes two equal
+       samples. Reads follow the PLL within seven control edges.
+     - ``+test=bypass``, whose readback section fails on the frozen RTL
+       (planted fault ``bench_readback_on_frozen_rtl``), and the nine
+       mutants of ``make readback-mutants``
 
 5 Compact outline review
 ========================

@@ -304,6 +304,23 @@ PLL_CONFIG and waits for busy low and STATUS lock. Bypass is left in the five
 steps of the kanpur-sst specification, section 10.3, and the block then stays
 in reset until the PLL has locked with the new settings.
 
+From release 1.2 a PLL_CONFIG read returns the fb_div, bw_sel and enable
+that the PLL runs, whenever busy is low: after power-up, after a write has
+completed, after ``ctrl_rst_n`` alone, after ``ref_rst_n`` alone (the reset
+setting 0x0001_0008) and after a return from bypass (kanpur-sst interface,
+section 5.2). Firmware therefore needs no copy of the setting. After a
+return from bypass it checks the setting as follows.
+
+1. Wait until STATUS reads lock 1 and busy 0. The block leaves reset only
+   once the PLL has locked, so the first access already finds lock set.
+2. Read PLL_CONFIG and compare it with the setting written in bypass.
+3. If they differ, for example after a ``ref_rst_n`` in between, enter
+   bypass again and write the setting.
+
+While busy is high, a read may return the setting from before the write or
+the new one. Release 1.1.1 and earlier return the last accepted value, and
+the reset value after ``ctrl_rst_n``, whatever the PLL runs.
+
 7 Forwarded clocks
 ==================
 

@@ -174,14 +174,16 @@ The slave runs on ``ctrl_clk`` and keeps one write and one read in flight.
 ----------------
 
 The registers are listed below. Reset values apply after ``ctrl_rst_n``,
-except for the counters, which ``core_rst_n`` clears.
+except for the counters, which ``core_rst_n`` clears, and PLL_CONFIG, which
+reads the setting of the reference domain and therefore changes with
+``ref_rst_n``.
 
 =======  ==============  ======  ============  ===========================================
 Offset   Name            Access  Reset         Contents
 =======  ==============  ======  ============  ===========================================
 0x000    ID              RO      0x5353_0001   block identifier
 0x004    STATUS          RO/W1C  see below     lock, lock lost, bypass, PLL request busy
-0x008    PLL_CONFIG      RW      0x0001_0008   fb_div, bw_sel and enable of the PLL
+0x008    PLL_CONFIG      RW      0x0001_0008   fb_div, bw_sel and enable that the PLL runs
 0x010    DROPPED         RO      0             figures dropped before the first marker pair
                                                or outside the stripe
 0x014    STALE           RO      0             markers retired alone
@@ -233,10 +235,36 @@ other  reserved     0      ignored on write, 0 on read
 A PLL_CONFIG write returns SLVERR and changes nothing when ``pll_bypass`` is
 0, when busy is set, or when fb_div is 0 or above 8. Otherwise it returns OKAY,
 the value is held and sent to the reference domain by a four-phase handshake,
-and busy stays set until the handshake has completed. Reads return the last
-accepted value. After ``ctrl_rst_n`` PLL_CONFIG reads its reset value even
-when the PLL still runs an earlier setting, so software writes it again in
-bypass when it needs the setting.
+and busy stays set until the handshake has completed.
+
+A PLL_CONFIG read returns the fb_div, bw_sel and enable that the reference
+domain drives to the PLL pins. Each of the nine bits passes a three-stage
+synchronizer on ``ctrl_clk``, and a copy register takes the synchronized
+value only when two samples in a row agree, so a read never returns a mix of
+an old and a new setting. A change at the PLL pins reaches reads accepted
+from the seventh control edge after it. The table gives what a read returns
+in each case.
+
+=========================================  =========================================================
+Case                                       PLL_CONFIG read
+=========================================  =========================================================
+busy low                                   the setting that the PLL runs, except within seven control
+                                           edges of a change that ``ref_rst_n`` makes at the PLL pins
+after an accepted write, once busy is low  the written value, which reaches the copy before busy falls
+after ``ctrl_rst_n`` alone                 the setting that the PLL still runs, from the first read
+after ``ref_rst_n`` alone                  0x0001_0008, the reset setting, from the seventh control
+                                           edge after the PLL enable rises, five reference edges after
+                                           the release
+while ``ref_rst_n`` is held in bypass      enable 0, because the reference domain holds the PLL
+                                           disabled, and fb_div 8, bw_sel 0
+after a return from bypass                 the setting written in bypass
+busy high                                  the setting from before the request until the reference
+                                           domain applies the new one, then the new setting
+=========================================  =========================================================
+
+While busy is high either value can be read, so software that checks a write
+reads PLL_CONFIG once busy is low. In functional mode ``ref_rst_n`` also
+resets the control domain, so no read can be accepted while it is asserted.
 
 The counters are 32 bits wide, wrap, live in the core domain and are read
 directly, because core and control are one clock family. A read returns the
@@ -256,8 +284,8 @@ the figure path.
 Case                                           Outcome
 =============================================  ======================================================================
 AXI write and read of one register, read       The read returns the value from before the write. A read accepted at
-accepted at or before the edge that performs   any later edge returns the new value.
-the write
+accepted at or before the edge that performs   any later edge returns the new value. PLL_CONFIG is the exception:
+the write                                      it follows the PLL, as given in section 5.2.
 Counter cleared while it counts                The counter becomes the number of events in the core cycle of the
                                                clear. A read accepted at the edge that performs the clear write
                                                returns the old count, a read accepted at a later edge the new one.
@@ -270,7 +298,11 @@ Unmapped address                               SLVERR. Reads return 0, writes ch
 Write to ID or a counter                       OKAY, no change.
 ctrl_rst_n during a PLL request                The request is withdrawn. The reference side may or may not have
                                                applied it, and the order is free. Busy reads low after the reset
-                                               once the acknowledge is low.
+                                               once the acknowledge is low, and PLL_CONFIG then shows which
+                                               setting the PLL runs.
+PLL_CONFIG read while busy                     The setting from before the request until at most seven control edges
+                                               after the reference domain applies the new one, then the new one,
+                                               never a mix.
 Two lanes carry into one set in one cycle      Lane 0 takes the lowest free of ways 0 and 1, lane 1 the lowest free
                                                of ways 2 and 3. Records that find both their ways full take the
                                                overflow store, lane 0 first. Both are stored or counted in OVERFLOW.

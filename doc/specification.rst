@@ -482,8 +482,8 @@ core_rst_n    Clears the pipeline, buffers, valid bits, occupancy, counters, out
               read 0. After release the block waits for a marker pair.
 ctrl_rst_n    Clears the AXI4-Lite slave, PLL_CONFIG, the PLL request and the counter clears. AXI ready
               and valid outputs fall, then ``ctrl_clk`` and ``axi_clk`` stop low. The core keeps
-              running and counting. The PLL keeps the settings it runs with, while PLL_CONFIG reads its
-              reset value.
+              running and counting. The PLL keeps the settings it runs with, and PLL_CONFIG reads
+              them.
 ref_rst_n     Clears the PLL controller, the handshake acknowledge and the lock-lost bit. The PLL is
               disabled while asserted and restarts with fb_div 8, bw_sel 0 and enable 1. In bypass the
               core and control domains keep running. In functional mode the PLL clock stops, and the core
@@ -625,6 +625,55 @@ from 1 to 8, so the core never runs faster than its timed period. The settings
 cross to the reference domain by a four-phase handshake with synchronized
 request and acknowledge and held data.
 
+11.1 Setting readback
+---------------------
+
+PLL_CONFIG reads back the setting that the reference domain drives to the
+PLL pins (``u_pll_control.pll_fb_div``, ``pll_bw_sel`` and ``pll_enable``),
+not the last value written. The setting changes on an accepted request in
+bypass and asynchronously at ``ref_rst_n``, so no qualifier could be made
+to lead every change. Each bit therefore has a synchronizer of its own in
+the control domain, and a register behind them (``setting_last``) holds the
+previous sample. The copy (``setting_copy``) loads the synchronized setting
+whenever it equals that sample. A change that reaches some bits one edge
+later than others is seen as two different samples and never loaded, and a
+single change at the PLL pins reaches reads within seven control edges. On
+a request the PLL enable follows fb_div and bw_sel one reference cycle
+later. In bypass that is half a control cycle, so the filter sees at most
+one sample of the partial change and never loads it. In functional mode the
+setting changes only at ``ref_rst_n``, where every bit changes in one edge. The
+copy loads during a control reset as well, so the first read after
+``ctrl_rst_n`` returns the running setting. It resets to 0x0001_0008 only
+in a cycle where the samples differ. Interface sections 5.2 and 6 give what
+software reads in each case.
+
+On an accepted request the reference domain applies the new setting in the
+same edge that raises the acknowledge. The acknowledge then passes its own
+synchronizer, the request falls, and the acknowledge must fall and pass the
+synchronizer again before busy falls. In bypass, where the reference clock
+runs at twice the control clock, that takes at least eight control edges,
+against at most six for the copy, so a read after busy is low returns the
+new setting.
+
+The crossings between the control and reference domains are given below.
+
+===============================  ==========================  ============  ==================================
+Signal                           From, to                    Scheme        Capture
+===============================  ==========================  ============  ==================================
+request                          control, reference          synchronizer  three stages
+acknowledge                      reference, control          synchronizer  three stages
+fb_div, bw_sel, enable request   control, reference          qualified     on the synchronized request edge
+lock_lost                        reference, control          synchronizer  three stages
+PLL-ready flag                   reference, core, control    synchronizer  three stages
+fb_div, bw_sel, enable setting   reference, control          synchronizer  three stages a bit, then two equal
+                                                                           samples
+===============================  ==========================  ============  ==================================
+
+The 45 registers of the readback (27 synchronizer stages, 9 compare and 9
+copy registers) were added in release 1.2 as a patch of the routed layout
+(section 12.3). The 18 compare and copy registers are scan flip-flops and
+the synchronizer stages stay out of the chains, like every synchronizer.
+
 12 Floorplan and clocking
 =========================
 
@@ -759,6 +808,25 @@ the release outline. Both outlines have the grid of section 13. The core
 total of section 13 comes to about 1.4 W/mm2 over its 0.038 mm2. Every
 area and the macro sizes rest on the abstract SRAM models, so they are
 estimates.
+
+12.3 Functional patch of release 1.2
+-------------------------------------
+
+Release 1.2 changes the PLL_CONFIG read path after RTL freeze, as a patch of
+the routed database of release 1.1.1 in both outlines. The frozen RTL, the
+testbench and the flow scripts stay as they are, so make rebuilds the
+release 1.1.1 database from them in every clean checkout. The RTL and
+testbench changes stand as patches in ``eco/``, which make applies to a copy
+of the sources. The patch stage takes the registers that the patched RTL
+adds, with their fan-in cones up to existing registers, from the synthesis
+of the copy, and moves the read path's loads from the request registers to
+the copy by the rules in ``eco/readback_rewire.txt``. The new cells are
+placed in free sites near their neighbours with every existing cell locked,
+the new flip-flops join existing leaf nets of the control tree and one scan
+chain, and only the nets that the patch touches are routed again. The
+sign-off command then proves the patched netlist equal to that synthesis
+and to the patched RTL, and compares the layout with the rebuilt release
+1.1.1 database.
 
 13 Power
 ========
@@ -912,8 +980,9 @@ elastic buffer depth         128         absorbs output back-pressure, lookup al
 lookup latency               5 cycles    L0 to L5, 3 cycles below the limit of 8
 carry hold                   5 cycles    section 7, W1 at issue + 8 must follow the swap at marker + 12
 occupancy counter            11 bits     0 to 1,032 records per set
-scan chain length            <= 420      about 13,000 registers over 32 chains (406), with 3% for balance
-scan load time               4.2 us      420 shifts at 10 ns
+scan chain length            518         16,044 scan flip-flops over 32 chains (501), plus the 18 of the
+                                         readback patch in one chain
+scan load time               5.2 us      518 shifts at 10 ns
 counter wrap                 >= 1.86 s   2^32 events at two per core cycle
 ===========================  ==========  ==================================================================
 
