@@ -80,7 +80,7 @@ set_load 4 [all_outputs]
 # Figure interfaces (core tree, 350 ps outside)
 # ======================================================================
 
-set core_outside [list -clock scan_clk -reference_pin [get_pins {g_lane[0].u_clip_lane.u_bottom_right.crossing[2]$_DFF_P_/CLK}]]
+set core_outside [list -clock scan_clk -reference_pin [get_pins {u_output_queue0.g_entry[12].data_q[99]$_DFF_P_/CLK}]]
 
 set figure_inputs  [get_ports {trap_in0_valid trap_in0_data[*] trap_in1_valid trap_in1_data[*] trap_out0_ready trap_out1_ready}]
 set figure_outputs [get_ports {trap_in0_ready trap_in1_ready trap_out0_valid trap_out0_data[*] trap_out1_valid trap_out1_data[*]}]
@@ -94,7 +94,7 @@ set_output_delay {*}$core_outside -min 0   $figure_outputs
 # AXI4-Lite (control tree, 870 ps outside)
 # ======================================================================
 
-set control_outside [list -clock scan_clk -reference_pin [get_pins {g_lane[0].u_clip_lane.u_bottom_right.crossing[2]$_DFF_P_/CLK}]]
+set control_outside [list -clock scan_clk -reference_pin [get_pins {u_output_queue0.g_entry[12].data_q[99]$_DFF_P_/CLK}]]
 
 set axi_inputs  [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
@@ -109,7 +109,7 @@ set_output_delay {*}$control_outside -min 0   $axi_outputs
 # Scan ports (40% of the scan period each way)
 # ======================================================================
 
-set scan_outside [list -clock scan_clk -reference_pin [get_pins {g_lane[0].u_clip_lane.u_bottom_right.crossing[2]$_DFF_P_/CLK}]]
+set scan_outside [list -clock scan_clk -reference_pin [get_pins {u_output_queue0.g_entry[12].data_q[99]$_DFF_P_/CLK}]]
 
 set scan_inputs [get_ports {scan_in[*] scan_en}]
 set_input_delay  {*}$scan_outside -max 4000 $scan_inputs
