@@ -75,9 +75,9 @@ MACRO_LIBS_FF := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 # design.json lists the sources once it exists; the PLL stays a black box
 # from its Liberty view, so its stub is left out.
 ifneq ($(wildcard design.json),)
-RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 else
-RTL_FILES    ?= rtl/sst_pkg.sv $(filter-out rtl/sst_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES    := rtl/sst_pkg.sv $(filter-out rtl/sst_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 SYNTH_RTL    := $(filter-out %/channel_pll.sv,$(RTL_FILES))
 
@@ -247,7 +247,7 @@ ci-layout: ci-flow equivalence
 	$(SIGNOFF_RUN) --early $(BUILD_DIR)/place.def --out build/signoff_early$(OUT_SUFFIX)
 else
 ci-layout:
-	$(MAKE) --no-print-directory ECO=none ci-layout
+	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory ECO=none ci-layout
 endif
 
 # The compact outline is built through placement too, with its own
@@ -258,8 +258,8 @@ ci-compact:
 # The patch needs the routed base, so CI judges the patched sources and
 # the base's flow through placement, with its scan chains.
 ci-base:
-	$(MAKE) --no-print-directory ECO=none ci-layout scan-shift-check
-	$(MAKE) --no-print-directory ECO=none OUTLINE=compact ci-layout
+	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory ECO=none ci-layout scan-shift-check
+	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory ECO=none OUTLINE=compact ci-layout
 
 ci: function-check $(if $(ECO_SUFFIX),readback-mutants) xstate-check ci-base
 include scripts/checks_power.mk

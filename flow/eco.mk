@@ -38,9 +38,10 @@ export RTL_FILES := $(ECO_RTL)
 
 # The base is built by its own make, from the unchanged sources. Its
 # stages keep content stamps, so this reruns nothing once they are made.
+# The patched copy's settings stay out of its environment.
 .PHONY: base
 base:
-	$(MAKE) --no-print-directory ECO=none finish
+	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory ECO=none finish
 
 $(BASE_DIR)/supply.odb $(BASE_DIR)/final.def $(BASE_DIR)/final.v $(BASE_DIR)/synth.v: base
 
@@ -77,7 +78,7 @@ patch: $(BUILD_DIR)/patch.odb
 
 # The base's stages are forwarded to its own make.
 floorplan place cts route eco supply place-gate ci-flow early equivalence:
-	$(MAKE) --no-print-directory ECO=none $@
+	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory ECO=none $@
 
 # ======================================================================
 # Own checks on the patched block
