@@ -8,7 +8,16 @@ file mkdir $out_dir
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $out_dir/netlist.v
+# Taps, fillers and decaps carry no signal, and the cell models have none.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out_dir/netlist.v
 
 # ======================================================================
 # Chain tracing
