@@ -106,7 +106,7 @@ built     = "build/kanpur_sst-compact-readback/handoff/kanpur_sst_chip.sdc"
 [[fault]]
 name    = "floorplan_macro_in_pll_halo"
 build   = "python3 tests/faults/macro_in_pll_halo.py build/kanpur_sst-compact/place.def"
-command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk check-floorplan -o build/kanpur_sst-compact/place.odb || { grep '^FAIL' build/kanpur_sst-compact/logs/check_floorplan.log; false; }"
+command = "make OUTLINE=compact -f Makefile -f tests/faults/faults.mk check-floorplan -o build/kanpur_sst-compact/place.odb || { grep '^FAIL' build/kanpur_sst-compact-readback/logs/check_floorplan.log; false; }"
 says    = "FAIL macro.buffer_above_pll"
 needs   = ["build/kanpur_sst-compact/place.def"]
 release = true

@@ -106,7 +106,7 @@ built     = "build/kanpur_sst-readback/handoff/kanpur_sst_chip.sdc"
 [[fault]]
 name    = "floorplan_macro_in_pll_halo"
 build   = "python3 tests/faults/macro_in_pll_halo.py"
-command = "make -f Makefile -f tests/faults/faults.mk check-floorplan -o build/kanpur_sst/place.odb || { grep '^FAIL' build/kanpur_sst/logs/check_floorplan.log; false; }"
+command = "make -f Makefile -f tests/faults/faults.mk check-floorplan -o build/kanpur_sst/place.odb || { grep '^FAIL' build/kanpur_sst-readback/logs/check_floorplan.log; false; }"
 says    = "FAIL macro.buffer_above_pll"
 needs   = ["build/kanpur_sst/place.def"]
 release = true
