@@ -14,9 +14,11 @@ block (``kanpur_sst``) of about 51,000 cells with 16 ``fakeram_256x64`` and 4
 ``fakeregfile_128x64`` SRAM macros and the channel PLL ``u_pll``
 (``channel_pll``) as a black box at its southwest corner. It runs at
 1.152 GHz (868 ps) from its own PLL and is the clock source of its channel.
-The render ASIC places it eight times and never opens it. Release 1.1.1
-hands it over in two outlines of the same netlist, the release outline of
-sections 2 to 10 and the compact outline of section 11. Each copy locks to
+The render ASIC places it eight times and never opens it. Release 1.2
+hands it over in two outlines of the same design, the release outline of
+sections 2 to 10 and the compact outline of section 11. Release 1.2 is the
+routed release 1.1.1 block with a functional patch that makes PLL_CONFIG
+read back the setting that the PLL runs (section 6). Each copy locks to
 the line reference of its own channel, so the copies share no clock and no
 path between copies is timed.
 
@@ -40,6 +42,10 @@ Run    Made                                                           Record
 21     supply straps on M9 at 2 um, width check, drop trials          Run 21: top supply metal held to 2 um
 22     release 1.1.1: clean rebuild of both outlines, sign-off and    Run 22: release 1.1.1
        release runs, views and their eight-copy top
+23     PLL_CONFIG readback patched into both layouts                  Run 23: PLL_CONFIG readback patched into the
+                                                                      layout
+24     release 1.2: clean rebuild and patch of both outlines,         Run 24: release 1.2
+       sign-off and release runs, views and their eight-copy top
 =====  =============================================================  ==============================================
 
 Runs 11 and 12 first read the layout of run 08 and describe how the views and
@@ -48,7 +54,9 @@ layout, and the figures of the views, the forwarded clocks and the test top
 in this note come from that rebuild, named run 10 views below. Release 1.1.1
 changed only the supply metal above M8 (run 21). Its views (run 22) give the
 supply pins and bump sites of section 5, and their clock arrivals lie
-within 0.2 ps of the run 10 views. Every timing,
+within 0.2 ps of the run 10 views. Release 1.2 adds 123 cells in free sites
+and leaves every port, pin, supply shape and old cell in place, and its
+views (run 24) give the figures of section 10. Every timing,
 power and drop figure rests on the abstract SRAM models and the project's PLL
 views, so each is an estimate.
 
@@ -58,8 +66,8 @@ views, so each is an estimate.
 The text views that the chip reads are committed in ``handoff/`` with each
 release, so that the chip takes them from a release rather than from a
 build. ``make handoff`` writes every view into ``handoff/`` in the build
-folder from the final database of the ``supply`` stage and the sign-off
-extraction, with the scripts in ``flow/``, and ``make handoff-views`` copies
+folder from the final database (from release 1.2 that of the ``patch``
+stage) and the sign-off extraction, with the scripts in ``flow/``, and ``make handoff-views`` copies
 the generated text views into the committed folder. Each generated view
 starts with a banner that names its generator and holds no date or path, so
 a rebuild of the same layout gives the same text. The release run compares
@@ -490,8 +498,9 @@ these figures to the abstract Liberty power of each macro, so each SRAM
 counts 4.7 mW and each register file 7.6 mW, and the drop below overstates
 the specification's case. The ``VDD_PLL`` drop comes from the PLL view's
 4 mW alone. The static drop with ideal supplies at the bump sites of
-section 5, against the 2% limit, is given below (run 22, an estimate). On
-the 4 um straps of release 1.1 it was 1.16% on VDD and 1.24% on VSS (run 15).
+section 5, against the 2% limit, is given below (runs 22 and 24 alike, an
+estimate). On the 4 um straps of release 1.1 it was 1.16% on VDD and 1.24%
+on VSS (run 15).
 
 =========  ======================  ==================  ================================================
 Net        Load                    Drop                Worst place (um)
@@ -506,30 +515,31 @@ VDD_PLL    the PLL                 0.61% (3.81 mV)     ``u_pll`` (21.088, 13.604
 
 The current status of the block stands in the status section of the
 project's README. The sign-off figures of the release outline in release
-1.1.1 are given below, with timing in ps, and every timing figure is an
-estimate. Run 22 gave the run 10 layout, rebuilt unchanged up to M8, the
-supply metal of run 21. The compact outline's figures are those of section
-11.
+1.2 are given below, with timing in ps, and every timing figure is an
+estimate. Run 24 rebuilt the release 1.1.1 layout from the frozen sources
+and patched it. The compact outline's figures are those of section 11.
 
 ============================================  ==================================  ===
 Figure                                        Value                               Run
 ============================================  ==================================  ===
-whole sign-off run                            SIGNOFF PASS, 30 checks passed,     22
-                                              ``lock`` not applicable
-release run                                   SIGNOFF PASS, 32 checks passed      22
-layout against release 1.1 (``frozen``)       0 cells changed, VDD and VSS        22
-                                              rerouted, M1 to V7 unchanged
-committed views equal to the build            14 of 14                            22
-planted faults caught                         10 of 10                            22
-setup slack, func, SS, TT, FF                 +28.3, +189.0, +245.7               22
-setup slack, bypass, SS, TT, FF               +764.1, +800.4, +820.1              22
-setup slack, shift, SS, TT, FF                +3,483.4, +3,655.6, +3,753.1        22
-hold slack, func and bypass, SS, TT, FF       +28.1, +13.3, +2.1                  22
-hold slack, shift, SS, TT, FF                 +16.4, +13.3, +2.1                  22
-router violations and judged DRC markers      0 and 0                             22
-DRC deck windows run                          96 of 480                           22
-M8 and M9 shapes wider than 2.000 um          0                                   22
-own checks                                    every one passed                    22
+whole sign-off run                            SIGNOFF PASS, 30 checks passed,     24
+                                              ``record`` written
+release run                                   SIGNOFF PASS, 32 checks passed      24
+layout against release 1.1.1 (``frozen``)     123 cells added, 0 removed,         24
+                                              resized or moved, 182 nets
+                                              rerouted, M8 to M9 unchanged
+committed views equal to the build            14 of 14                            24
+planted faults caught                         11 of 11                            24
+setup slack, func, SS, TT, FF                 +28.3, +189.0, +245.7               24
+setup slack, bypass, SS, TT, FF               +765.1, +800.9, +821.4              24
+setup slack, shift, SS, TT, FF                +3,483.4, +3,656.2, +3,753.1        24
+hold slack, func and bypass, SS, TT, FF       +28.1, +13.3, +2.1                  24
+hold slack, shift, SS, TT, FF                 +16.1, +13.3, +2.1                  24
+control insertion, func SS and FF             300.6 and 188.1                     24
+router violations and judged DRC markers      0 and 0                             24
+DRC deck windows run                          96 of 480                           24
+M8 and M9 shapes wider than 2.000 um          0                                   24
+own checks                                    every one passed                    24
 ============================================  ==================================  ===
 
 Run 10 was built under the present constraints, which hold no exceptions on
@@ -537,33 +547,38 @@ the synchronizer first stages, so the bypass and shift views come from the
 constraints that the layout was repaired under. The release and the items
 that stay open are listed below.
 
-* Release 1.1.1 (run 22) rebuilt both outlines and their views from a
-  clean checkout, compared each final layout with release 1.1's finished
-  database, reran every check with the release bars, compared the committed
-  views and the figures of ``runs/signoff.csv`` with the build, and planted
-  the ten faults of the own checks and the testbench in each outline, and
-  passed. What follows stays open after it.
+* Release 1.2 (run 24) rebuilt the release 1.1.1 layouts and patched them,
+  compared each patched layout with the rebuilt base, reran every check
+  with the release bars, compared the committed views and the figures of
+  ``runs/signoff.csv`` with the build, and planted the eleven faults of the
+  own checks and the testbench in each outline, and passed. What follows
+  stays open after it.
+* PLL_CONFIG follows a change that ``ref_rst_n`` makes at the PLL pins
+  within seven control edges, so firmware reads it after that reset once
+  the block is out of reset, as in section 6.
 * The kit deck marks M8 and M9 only above 4 um, so the 2.000 um maximum of
   section 5 rests on the project's supply width check and on a run of the
-  deck on M8 to M9 of the whole layout (run 21).
+  deck on M8 to M9 of the whole layout (run 21). The patch left M8 to M9
+  unchanged.
 * The worst hold slack is +2.1 ps at FF, and the test top reads the hold into
   the rasterizer at +6.0 ps in shift at FF (section 8).
 * The kit has no antenna rules. The drop is static, and the power leaves out
   glitches, because its activity comes from a simulation without delays.
 * The models were not read in another timer and the TT models not at the
   test top, and the flat copies ran for func at SS only. The test top was run
-  again on the release views of run 22 and gave the figures of section 8.
+  again on the release views of run 24.
 
 11 Compact outline
 ==================
 
-Release 1.1.1 also hands over the block in a compact outline of 215.568 x
+Release 1.2 also hands over the block in a compact outline of 215.568 x
 179.820 um (38,763.4 um2), built from the same netlist at 62% starting
-utilization (kanpur-sst specification, section 12.2). The chip may place
-eight copies of either outline. Everything in sections 1 to 10 holds for the
-compact outline, with the differences given here. Its figures come from the
-layout of run 18 with the supply metal of run 21, rebuilt in run 22, whose
-views run 22 placed at the eight-copy test top, and each rests on the
+utilization (kanpur-sst specification, section 12.2) and patched as the
+release outline. The chip may place eight copies of either outline.
+Everything in sections 1 to 10 holds for the compact outline, with the
+differences given here. Its figures come from the layout of run 18 with the
+supply metal of run 21 and the patch of run 23, rebuilt in run 24, whose
+views run 24 placed at the eight-copy test top, and each rests on the
 abstract SRAM models and the project's PLL views, so each is an estimate.
 
 11.1 Views
@@ -572,16 +587,16 @@ abstract SRAM models and the project's PLL views, so each is an estimate.
 The committed text views of the compact outline stand in
 ``handoff/compact/`` under the same file names as in ``handoff/``, and
 ``make OUTLINE=compact handoff`` writes them with the build products into
-``build/kanpur_sst-compact/handoff/``. The chip clock template
+``build/kanpur_sst-compact-readback/handoff/``. The chip clock template
 ``handoff/kanpur_sst_chip.sdc`` serves both outlines. The build products of
-run 22 are listed below.
+run 24 are listed below.
 
 =====================  ===========  ====================================================================
 File                   Bytes        SHA-256
 =====================  ===========  ====================================================================
-kanpur_sst.gds         107,642,366  a58325965185b0c1696cebdbca091d863da87d4b1d65d50ec02498280239a740
-kanpur_sst.v           12,931,139   8e890e9ec149b6f3e72ec5397faeba5f6d4978a75b479e8d7d55c4de4f7965e4
-kanpur_sst_ss.spef     124,082,995  0738c175e98f06e53ee759fb6b185f1a33964d5436325172c347c1303424edad
+kanpur_sst.gds         107,802,292  11fedb59e5ff02bc63d9bccf08e09637c8abe94dad42648bfaa31137148e2c0e
+kanpur_sst.v           12,945,495   2341a484c9f44378eff477a5c0347c0bf681234f8a4b01a3e168ea5b09db285f
+kanpur_sst_ss.spef     124,334,148  b3de200584c38680a20a3f88bcacdf3a1910011fa65b2e32c6acc625c78c4ecf
 =====================  ===========  ====================================================================
 
 The TT and FF SPEF files equal the SS file, as in the release outline.
@@ -648,14 +663,16 @@ halo and no shape of another net touching it, and the test top found
 ---------------------------
 
 The clock figures and the power of the compact outline are listed below
-against the release outline, from the PLL pin in ps.
+against the release outline, from the PLL pin in ps. The reference
+registers carry no new sink, so their row is that of run 22.
 
 ========================================  ===================  ===================
-Figure                                    Release, run 22      Compact, run 22
+Figure                                    Release, run 24      Compact, run 24
 ========================================  ===================  ===================
-core insertion, func SS and FF            342.0 and 225.6      338.6 and 223.2
+core insertion, func SS and FF            342.1 and 225.6      338.5 and 223.1
 core skew, func SS and FF                 61.3 and 46.1        54.1 and 41.1
-control insertion, func SS and FF         297.5 and 185.9      313.2 and 196.0
+control insertion, func SS and FF         300.6 and 188.1      319.2 and 200.6
+control skew, func SS and FF              6.9 and 4.9          8.9 and 7.2
 reference registers, func SS and FF       339.2 and 215.3      353.7 and 224.7
 power on the workload at SS               141.7 mW             141.0 mW
 static drop, VDD / VSS / VDD_PLL          1.69 / 1.51 / 0.61%  1.42 / 1.42 / 0.61%
@@ -671,7 +688,7 @@ slack at SS and 213.0 ps of hold slack at FF (run 18).
 11.5 Eight copies
 -----------------
 
-The test top of run 22 placed eight copies of the compact abstract in two
+The test top of run 24 placed eight copies of the compact abstract in two
 rows of four and routed it as in section 3. Every signal net was routed
 (5,608 of 5,608) with no open and no router violation, every pin was reached
 from outside its copy, every M9 supply shape was reached from the Pad layer,

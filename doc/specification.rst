@@ -644,7 +644,9 @@ one sample of the partial change and never loads it. In functional mode the
 setting changes only at ``ref_rst_n``, where every bit changes in one edge. The
 copy loads during a control reset as well, so the first read after
 ``ctrl_rst_n`` returns the running setting. It resets to 0x0001_0008 only
-in a cycle where the samples differ. Interface sections 5.2 and 6 give what
+in a cycle where the samples differ. The compare register has no reset,
+like the synchronizer that it extends, because a reset value there would
+keep the copy from loading during the control reset. Interface sections 5.2 and 6 give what
 software reads in each case.
 
 On an accepted request the reference domain applies the new setting in the

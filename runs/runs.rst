@@ -8,12 +8,13 @@ Run record
 
 The table lists every run that decided something. Runs 17 to 19 are of the
 compact outline, run 20 rebuilt both outlines, run 21 redrew their M9 supply
-straps, and run 22 rebuilt both for release 1.1.1. The stage column gives
-the last stage reached, or the verdict of a whole sign-off run. Timing is at
-SS (0.63 V, 100 C) with 5% OCV and 26 ps setup uncertainty; hold is at FF.
-Figures before routing use ideal clocks and placement parasitics, and every
-figure rests on the abstract SRAM models and the project's own PLL views, so
-each one is an estimate.
+straps, run 22 rebuilt both for release 1.1.1, run 23 brought up the
+PLL_CONFIG readback patch, and run 24 rebuilt and patched both for release
+1.2. The stage column gives the last stage reached, or the verdict of a
+whole sign-off run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 26 ps
+setup uncertainty; hold is at FF. Figures before routing use ideal clocks
+and placement parasitics, and every figure rests on the abstract SRAM models
+and the project's own PLL views, so each one is an estimate.
 
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area um2   Record
@@ -44,6 +45,9 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 21    M9 straps 2 um, compact     passed       +39.5     0          +6.9      0         0      24,614     `21`_
 22    release 1.1.1, release      passed       +28.3     0          +2.1      0         0      24,763     `22`_
 22    release 1.1.1, compact      passed       +39.5     0          +6.9      0         0      24,614     `22`_
+23    readback patch, compact     patch        +39.5     0          +6.9      0         0      24,634     `23`_
+24    release 1.2, release        passed       +28.3     0          +2.1      0         0      24,783     `24`_
+24    release 1.2, compact        passed       +39.5     0          +6.9      0         0      24,634     `24`_
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 
 .. _01: run01_first_synthesis.rst
@@ -67,3 +71,5 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 .. _20: run20_release_1_1.rst
 .. _21: run21_supply_grid.rst
 .. _22: run22_release_1_1_1.rst
+.. _23: run23_readback_patch.rst
+.. _24: run24_release_1_2.rst

@@ -37,3 +37,41 @@ kanpur_sst-compact,setup_slack_ns,0.039492
 kanpur_sst-compact,synth_cells,51124
 kanpur_sst-compact,timed_endpoints,123583
 kanpur_sst-compact,wire_length_um,620730
+kanpur_sst-compact-readback,bench_clip_figures_per_clock,2
+kanpur_sst-compact-readback,bench_cycles,2098
+kanpur_sst-compact-readback,bench_lookup_latency_cycles,5
+kanpur_sst-compact-readback,bench_lookups_per_clock,1
+kanpur_sst-compact-readback,bench_steady_end_ns,1790.2
+kanpur_sst-compact-readback,bench_steady_start_ns,619.3
+kanpur_sst-compact-readback,cell_area_um2,10839.8
+kanpur_sst-compact-readback,core_area_um2,37914.1
+kanpur_sst-compact-readback,die_area_um2,38763.4
+kanpur_sst-compact-readback,excepted_endpoints,146
+kanpur_sst-compact-readback,exceptions,24
+kanpur_sst-compact-readback,hold_slack_ns,0.00692
+kanpur_sst-compact-readback,max_delays_ns,4.868
+kanpur_sst-compact-readback,period_ns,6.944
+kanpur_sst-compact-readback,power_mw,141.031
+kanpur_sst-compact-readback,setup_slack_ns,0.039492
+kanpur_sst-compact-readback,synth_cells,51514
+kanpur_sst-compact-readback,timed_endpoints,123790
+kanpur_sst-compact-readback,wire_length_um,621608
+kanpur_sst-readback,bench_clip_figures_per_clock,2
+kanpur_sst-readback,bench_cycles,2098
+kanpur_sst-readback,bench_lookup_latency_cycles,5
+kanpur_sst-readback,bench_lookups_per_clock,1
+kanpur_sst-readback,bench_steady_end_ns,1790.2
+kanpur_sst-readback,bench_steady_start_ns,619.3
+kanpur_sst-readback,cell_area_um2,10969.1
+kanpur_sst-readback,core_area_um2,44305.9
+kanpur_sst-readback,die_area_um2,45223.7
+kanpur_sst-readback,excepted_endpoints,146
+kanpur_sst-readback,exceptions,24
+kanpur_sst-readback,hold_slack_ns,0.002129
+kanpur_sst-readback,max_delays_ns,4.868
+kanpur_sst-readback,period_ns,6.944
+kanpur_sst-readback,power_mw,141.747
+kanpur_sst-readback,setup_slack_ns,0.028326
+kanpur_sst-readback,synth_cells,51514
+kanpur_sst-readback,timed_endpoints,123934
+kanpur_sst-readback,wire_length_um,666692

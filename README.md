@@ -6,110 +6,124 @@ the current stripe, keeps the pieces that continue into the next stripe in a
 four-way hashed carry table, and rejoins them with their carried crossings in
 the next stripe, so that both sides of every seam use the same snapped
 corners. The block is flat in ASAP7 at 1.152 GHz, with 51,000 cells, 20 SRAM
-macros and the channel PLL as a black box. This is release 1.1.1. It
-hands over the same netlist in two outlines: the release outline, frozen at
+macros and the channel PLL as a black box. This is release 1.2. It
+hands over the same design in two outlines: the release outline, frozen at
 RTL freeze at 53% starting utilization, and a compact outline at 62%, which
-is 14.3% smaller. Release 1.1.1 redraws the supply straps on M9 of both
-outlines to the kit's maximum metal width of 2.000 um, as a metal-only
-stage on the finished database of release 1.1. Both outlines are signed
-off from a clean checkout of commit `04b108c` (run 22), each with SIGNOFF
-PASS in its whole sign-off run and its release run, and `tb/pending` holds
-no row (see [Status](#status)).
+is 14.3% smaller. Release 1.2 makes PLL_CONFIG read back the setting that
+the PLL runs, as a functional patch of the routed release 1.1.1 layout of
+each outline (45 registers and 78 gates added in free sites, 182 and 192
+nets rerouted, no old cell moved). Both outlines are signed off from
+a clean checkout of commit `e1c09b8` (run 24), each with SIGNOFF PASS in
+its whole sign-off run and its release run, and `tb/pending` holds no row
+(see [Status](#status)).
 
-![Routed layout of the release outline, run 22](runs/kanpur_sst_layout.png)
+![Routed layout of the patched release outline, run 24](runs/kanpur_sst-readback_layout.png)
 
-![M8, V8 and M9 over the PLL corner of the release outline, run 22](runs/kanpur_sst_supply_corner.png)
+![New cells of the readback patch in the release outline, red, with M2 and M3, run 24](runs/kanpur_sst-readback_patch_cells.png)
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures
 of each outline and names the check that gave each (records in `runs/`).
-Both outlines are the layouts of release 1.1 (runs 10 and 18), rebuilt byte
-for byte up to M8 and given the new M9 grid in run 22. Every layout figure
-rests on the abstract SRAM models and the project's own PLL views, so each
-is an estimate.
+Both outlines are the layouts of release 1.1.1 (run 22), rebuilt by make
+from the frozen sources and patched in run 24. Every layout figure rests on
+the abstract SRAM models and the project's own PLL views, so each is an
+estimate.
 
-| Target                                         | Limit                 | Release outline (run 22)        | Compact outline (run 22)        | Check |
+| Target                                         | Limit                 | Release outline (run 24)        | Compact outline (run 24)        | Check |
 |------------------------------------------------|-----------------------|---------------------------------|---------------------------------|-------|
-| Setup at SS, func / bypass / shift             | slack >= 0            | +28.3 / +764.1 / +3483.4 ps     | +39.5 / +768.1 / +3485.5 ps     | sign-off slack |
+| PLL_CONFIG reads the setting that the PLL runs | every case of interface 5.2 | met                       | met                             | bench +test=bypass, in RTL and on both netlists |
+| Setup at SS, func / bypass / shift             | slack >= 0            | +28.3 / +765.1 / +3483.4 ps     | +39.5 / +770.1 / +3484.5 ps     | sign-off slack |
 | Hold at SS, TT and FF, every mode              | slack >= 0            | +2.1 ps (FF)                    | +6.9 ps (FF)                    | sign-off slack |
-| Clock insertion from `u_pll/clk_out`, core     | <= 350 ps             | 342.0 ps (SS), 225.6 ps (FF)    | 338.6 ps (SS), 223.2 ps (FF)    | clock_tree_check |
-| Clock insertion through the control divider    | <= 420 ps             | 297.5 ps (SS), 185.9 ps (FF)    | 313.2 ps (SS), 196.0 ps (FF)    | clock_tree_check |
+| Clock insertion from `u_pll/clk_out`, core     | <= 350 ps             | 342.1 ps (SS), 225.6 ps (FF)    | 338.5 ps (SS), 223.1 ps (FF)    | clock_tree_check |
+| Clock insertion through the control divider    | <= 420 ps             | 300.6 ps (SS), 188.1 ps (FF)    | 319.2 ps (SS), 200.6 ps (FF)    | clock_tree_check |
 | Clock skew, every mode, SRAM clock pins included | <= 80 ps            | 61.3 ps (SS), 46.1 ps (FF)      | 54.1 ps (SS), 41.1 ps (FF)      | clock_tree_check |
 | SLVT share of cells                            | <= 25%                | 10.9%                           | 7.8%                            | slvt_share |
 | Static IR drop, VDD / VSS / VDD_PLL at SS      | <= 2%                 | 1.69% / 1.51% / 0.61%           | 1.42% / 1.42% / 0.61%           | sign-off ir, ir_check |
 | VDD_PLL only on its bumps and the PLL pins     | no other connection   | met                             | met                             | vddpll_isolation, sign-off lvs |
 | DRC and router markers                         | none beyond stock     | 0 and 0 (96 of 480 windows)     | 0 and 0 (80 of 396 windows)     | sign-off drc, routing |
-| Metal width on M8 and M9                       | <= 2.000 um (kit)     | 0 shapes wider; no deck marker on M8 to M9 (run 21) | 0 shapes wider; no deck marker on M8 to M9 (run 21) | supply_width_check |
-| Layout against release 1.1 up to V7            | metal-only change     | 0 cells changed, 2 nets rerouted | 0 cells changed, 2 nets rerouted | sign-off frozen |
+| Metal width on M8 and M9                       | <= 2.000 um (kit)     | 0 shapes wider                  | 0 shapes wider                  | supply_width_check |
+| Layout against release 1.1.1                   | the patch alone       | 123 cells added, 0 removed, resized or moved, 182 nets rerouted, M8 to M9 unchanged | 123 cells added, 0 removed, resized or moved, 192 nets rerouted, M8 to M9 unchanged | sign-off frozen |
 | Die area                                       | <= 45,224 um2, compact <= 38,800 um2 | 45,223.7 um2 (232.956 x 194.130 um) | 38,763.4 um2 (215.568 x 179.820 um) | sign-off goals |
 | Figures accepted per clock                     | >= 2.0                | 2.000                           | 2.000                           | bench +test=workload |
 | Lookups per clock                              | >= 1.0                | 1.000                           | 1.000                           | bench +test=workload |
 | Border lookup latency                          | <= 8 cycles           | 5                               | 5                               | bench +test=workload |
 | Starting utilization, aspect                   | 53% (compact 62%), 1.2 : 1 | 53.0% at the floorplan, 1.200 | 61.9% at the floorplan, 1.199 | floorplan, utilization_check |
-| Cells                                          | about 50,000          | 51,124 after synthesis          | 51,124 after synthesis          | sign-off size |
+| Cells                                          | about 50,000          | 51,514 after synthesis of the patched RTL, 123 added to the layout | 51,514 and 123 | sign-off size, frozen |
 | Power on the workload at SS                    | none set              | 141.7 mW (110.0 mW in macros)   | 141.0 mW (110.0 mW in macros)   | sign-off power |
 | Eight-copy test top, routing and neighbours    | clean, every check met | met, least hold +6.0 ps         | met, least hold +29.4 ps        | make chip-top |
 
 ## Status
 
-Release 1.1.1 takes the figures of both outlines from commit `04b108c`. On a
-clean clone of that commit with an empty build folder (run 22), `make
-signoff` and `make OUTLINE=compact signoff` each rebuilt every stage to GDS,
-the supply stage included, built the hand-off views, ran the whole sign-off
-command and every own check, and `make release` and `make OUTLINE=compact
-release` then ran the release bars with the planted faults and the committed
-views. Each whole run ended in SIGNOFF PASS and every own check passed, and
-each release run ended in SIGNOFF PASS with 32 checks, 10 of 10 planted
-faults caught and 14 of 14 committed views equal to the build. The release
-outline's whole run passed 30 checks with `lock` not applicable, because the
-clone had no copy of the locked files beside it, and the compact outline's
-passed 31. In every run the `frozen` check compared the final layout with
-the finished database of release 1.1 that make had built in the same run,
-and found 0 cells added, removed, resized or moved, 2 nets rerouted (VDD and
-VSS) and every layer from M1 to V7 unchanged. `make chip-top` passed on the
-views of both outlines. No check failed, and `tb/pending` holds no row.
+Release 1.2 takes the figures of both outlines from commit `e1c09b8`. On a
+clean clone of commit `5a695ea` with an empty build folder (run 24), `make
+finish` and `make OUTLINE=compact finish` rebuilt the release 1.1.1
+database of each outline from the frozen sources, byte for byte the GDS of
+run 22, and patched it. `make signoff` and `make OUTLINE=compact signoff`
+then built the hand-off views, ran the whole sign-off command with
+`--record` and every own check, and `make release` and `make
+OUTLINE=compact release` ran the release bars with the planted faults and
+the committed views. The scan shift check and one planted fault failed in
+that clone through errors of their own, and were fixed by commits that
+change no build input, after which the clone was moved to each and make rebuilt no
+stage. The scan check's netlist took the fillers of the patched layout
+(fixed in `2f8a888`), and the planted floorplan fault read the check's log
+from the base's folder (fixed in `e1c09b8`, after which both release runs
+ran again). Each whole run ended in SIGNOFF PASS with 30 checks passed, the
+figures written to `runs/signoff.csv`, and every own check passed. Each
+release run ended in SIGNOFF PASS with 32 checks, 11 of 11 planted faults
+caught and 14 of 14 committed views equal to the build. In every run
+`frozen` compared the patched layout with the release 1.1.1 database that
+make had built in the same run and found 123 cells added, none removed,
+resized or moved, 182 (release) and 192 (compact) nets rerouted and M8 to
+M9 unchanged, and `equiv` and `rtl` passed on the patched netlist. `make
+chip-top` passed on the views of both outlines, and no check failed in the
+final runs. `tb/pending` holds no row.
 
-The changes since release 1.1 are listed below. The RTL, the testbench,
-the reference model, the constraints, the netlists and every shape up to M8
-are unchanged.
+The changes since release 1.1.1 are listed below. The frozen RTL, testbench,
+model, constraints and layout stage scripts are unchanged, and make
+rebuilds the release 1.1.1 database from them byte for byte.
 
-* The supply stage (`flow/supply.tcl`, `make supply`) runs on the finished
-  database and redraws the VDD and VSS straps on M9 2 um wide at 6.25 um
-  for each net, the nets alternating every 3.125 um, in place of 4 um
-  straps at 12.5 um. The PLL ground of both outlines is three 2 um straps
-  that continue core VSS columns down over the PLL, in place of one 16 um
-  strap (release) or three 4 um straps (compact). Every crossing of an M8
-  and an M9 strap of one net carries a via array (specification, section
-  13). Every supply shape on M8 and M9 is now at most 2.000 um wide.
-* The static drop at SS, on bump sites derived again by the same script
-  from the new straps, is 1.69% / 1.51% / 0.61% on VDD / VSS / `VDD_PLL` in
-  the release outline (1.16% / 1.24% / 0.61% before) and 1.42% / 1.42% /
-  0.61% in the compact outline (1.51% / 1.27% / 0.61% before). Each pad is
-  still fed on one strap, which is now half as wide.
-* The supply width check (`make supply_width_check`, among the own checks of
-  `make signoff`) holds every merged shape on M8 and M9 of the final DEF to
-  2.000 um. The kit's DRC deck states that maximum (rules M8.W.5 and M9.W.5)
-  but marks only metal wider than 4 um, so this check covers what the deck
-  leaves out, and the sign-off command's `drc` check stays the sign-off of
-  DRC. The check failed on both outlines of release 1.1 (37 and 36 merged M9
-  shapes, the widest 16 um), and a planted 4 um strap makes it fail. The kit
-  deck, run on M8, V8 and M9 of the whole layout, gives no marker on either
-  outline, where release 1.1 gave the M9.W.5 marker of the release outline's
-  PLL ground strap (run 21).
-* The hand-off views were built again. The abstracts give the new M9 pins,
-  and the models and budget SDC follow the sign-off extraction, which takes
-  the metal above M7 into the capacitance of 8,188 nets (at most 4.8% of a
-  net). Setup slack at SS moved from +28.4 to +28.3 ps (release) and from
-  +39.6 to +39.5 ps (compact), and every clock figure by 0.2 ps or less.
-* The test top draws its M9 joining straps 2 um wide.
+* PLL_CONFIG reads back the fb_div, bw_sel and enable that the reference
+  domain drives to the PLL (kanpur-sst interface, sections 5.2 and 6, and
+  specification, section 11.1). Each bit passes a three-stage synchronizer
+  into the control domain, and a copy takes the synchronized value only
+  when two samples in a row agree, so a read never returns a mix. Reads
+  follow a change at the PLL pins within seven control edges, and a write's
+  new setting reaches them before busy falls. Firmware needs no copy of the
+  setting after a control reset or a return from bypass (integration note,
+  section 6).
+* The change stands as patches of the frozen sources in `eco/`, which make
+  applies to a copy. The patch stage (`flow/patch.tcl`, `make patch`) takes
+  the 45 new registers and their 69 gates from the synthesis of that copy,
+  moves 11 loads of the read path to the copy through 9 new inverters by
+  the rules of `eco/readback_rewire.txt`, places the 123 cells in free sites
+  with every old cell locked, hangs the new flip-flops on leaf nets of the
+  control tree and 18 of them on one scan chain, and routes only the nets
+  that it touched (specification, section 12.3). The sign-off `equiv` check
+  proves the patched netlist equal to the synthesis of the patched RTL, and
+  `rtl` to that RTL.
+* The testbench and the model expect the running setting, and the
+  `+test=bypass` run reads it in every case of the interface. On the frozen
+  RTL that run fails (planted fault `bench_readback_on_frozen_rtl`). Nine
+  mutants of the new logic are caught (`make readback-mutants`, in CI).
+* The control clock carries 45 more sinks on its leaf nets, so its
+  insertion at SS rose by 3.1 ps (release) and 6.0 ps (compact),
+  and its skew stays under 9 ps. The worst setup and hold slack, the drops
+  and the power kept their release 1.1.1 values to 0.1 ps, 0.01 points and
+  0.1 mW. The scan chains are now traced and shifted on the final, filled
+  database, hold buffers included.
+* The hand-off views were built again from the patched layouts, and the
+  eight-copy test top was run again on them.
 
-Release 1.1 (commit `0dd1d95`, run 20) added the compact outline. The
-records of every release stand in `runs/`.
+Release 1.1.1 (commit `04b108c`, run 22) held the top supply metal to the
+kit's 2.000 um width, and release 1.1 (commit `0dd1d95`, run 20) added the
+compact outline. The records of every release stand in `runs/`.
 
 The sign-off command of the machine (`signoff`) is the project's sign-off
 and a tool that the project needs, and only its SIGNOFF PASS counts. The
-RTL is frozen at commit `e455388`. The release outline derived from its
+RTL is frozen at commit `e455388`, and release 1.2 changes it only through
+the patches in `eco/`. The release outline derived from its
 first synthesis at 53% and 1.2:1 is frozen at 232.956 x 194.130 um
 (specification, section 12.1), and the compact outline at 215.568 x
 179.820 um (section 12.2). The tools that run each step are named in
@@ -127,9 +141,10 @@ Known weaknesses are listed here, since no check fails on them.
 * The release outline now drops 1.69% on VDD, 0.31 points inside the limit.
   The bump model feeds each 16 um pad on one 2 um strap, although two more
   straps of its net lie under the pad.
-* The `frozen` check holds the layers up to M7 and V7. The new vias land on
-  M8, so M8 is not held there, and its straps were compared with release
-  1.1 wire by wire (31 and 28 segments equal, run 21).
+* The `frozen` check of release 1.2 holds the placement of every old cell,
+  the clock tree but for the 45 new flip-flops, the pins, the outline and
+  M8 to M9. The base layers change, because the fillers give way to the new
+  cells, and M1 to M7 change on the rerouted nets, so neither is held.
 * The supply width check is the project's own stand-in for the stated
   maximum width on M8 and M9. The sign-off `drc` check does not judge that
   rule below 4 um.
@@ -154,10 +169,30 @@ Known weaknesses are listed here, since no check fails on them.
   by content and checks the way rules at the pins. A single-lane record
   written to way 2 while ways 0 and 1 are free looks legal there, and records
   kept in the overflow store are seen only through the lookups.
-* After a return from bypass PLL_CONFIG reads its reset value (kanpur-sst
-  interface, section 5.2). The bench run `+test=bypass` therefore sees the
-  kept PLL settings only through the PLL model, fb_div in the core clock
-  rate and both fields in a rewrite that starts no relock.
+* PLL_CONFIG follows a change that `ref_rst_n` makes at the PLL pins
+  within seven control edges, so a read that busy low allows can still
+  return the setting from before that reset (kanpur-sst interface, section
+  5.2). The testbench waits that long before it requires the reset value.
+* The sign-off mutants check leaves one survivor in the readback: the copy's
+  reset branch disabled. The branch acts only in a control reset whose
+  clock runs at least two more edges, so no read can see it, and the
+  first-read-after-reset check of `+test=bypass` guards that margin.
+* In bypass a request that has risen is always applied, because the
+  control reset stops the control clock with the request still high. Only
+  a write accepted at the last edge before the clock stops is never
+  performed. The comment on the clear flag in the frozen RTL describes the
+  other order, and `+test=bypass` sees both outcomes only in that way.
+* The patch stage moves the read path's loads by the rules of
+  `eco/readback_rewire.txt`, a hand patch of nine registers, and copies the
+  new registers' cones from the patched synthesis. Only the sign-off
+  `equiv` and `rtl` checks prove the result, since no tool computes a
+  functional patch.
+* The 18 new scan flip-flops joined one chain, which now has 518 flip-flops
+  against 500 or 501 in the others, so shift takes 3.4% longer.
+* CI builds the base through placement and checks the patched sources, their
+  bench and their mutants, but cannot build the patch, which needs the
+  routed base. The floorplan check judges the base's placement, which the
+  patch leaves in place.
 * In bypass, the internal core reset acts a few reference cycles after its
   pin. Figures that the testbench loads at the first reference edge of a
   core reset can be taken in that gap and lost without an error, since the
@@ -181,34 +216,42 @@ Known weaknesses are listed here, since no check fails on them.
 | `views/`      | PLL abstract, Liberty views and simulation model; register-file model |
 | `handoff/`    | committed hand-off views of the release outline (abstract LEF, Liberty models, SDC per mode, chip clock template), and of the compact outline in `handoff/compact/` |
 | `constraints/`| one SDC per mode (func, bypass, shift) and the shared files |
-| `flow/`       | floorplan, grid, scan, placement, clock tree, routing, ECO and supply scripts |
+| `flow/`       | floorplan, grid, scan, placement, clock tree, routing, ECO and supply scripts, and the functional patch stage |
+| `eco/`        | the RTL and testbench patches of release 1.2 and the rules of its read path, applied by make to a copy of the frozen sources |
 | `scripts/`    | the project's own checks |
 | `tools/`      | tool commands, the synthesis script and tool notes (see tools/README.rst) |
-| `signoff/`    | sign-off configuration, its part for each outline in `signoff/outline/`, and the locked limits |
+| `signoff/`    | sign-off configurations of the patched block (`kanpur_sst_readback.toml`, parts in `signoff/readback/`) and of the release 1.1.1 base (`kanpur_sst.toml`, parts in `signoff/outline/`), the shared part and the locked limits |
 | `doc/`        | specification, interface, design review, integration note |
 | `runs/`       | run table and records, layout and clock-tree pictures, sign-off figures |
-| `tests/`      | test inputs and planted faults written by the project |
+| `tests/`      | test inputs, planted faults and the readback mutants written by the project |
 
 ## Building
 
 The flow needs the installed tools listed in tools/README.rst, the ASAP7 kit
-of the flow scripts under /opt/orfs, and the `signoff` command. `build/` holds
-every result and is not committed. Every command below builds the release
-outline, and with `OUTLINE=compact` the compact outline, in
-`build/kanpur_sst-compact`, with sign-off runs and views of its own.
+of the flow scripts under /opt/orfs, the `patch` command and the `signoff`
+command. `build/` holds every result and is not committed. Every command
+below builds the patched release outline in `build/kanpur_sst-readback`, and
+with `OUTLINE=compact` the patched compact outline in
+`build/kanpur_sst-compact-readback`, with sign-off runs and views of its own.
+The release 1.1.1 base of each outline is built from the frozen sources in
+`build/kanpur_sst` (`build/kanpur_sst-compact`), and `ECO=none` builds and
+signs off that base alone.
 
 | Command              | Result |
 |----------------------|--------|
-| `make place`         | synthesis, floorplan, grid, scan insertion and placement |
-| `make finish`        | clock tree, routing, ECO stage, supply stage and the merged GDS |
+| `make place`         | the base's synthesis, floorplan, grid, scan insertion and placement |
+| `make base`          | the release 1.1.1 database: clock tree, routing, ECO stage, supply stage and the merged GDS |
+| `make patch`         | the patched sources, their synthesis, the patch plan and the patch stage on the base |
+| `make finish`        | the patched layout's merged GDS and picture |
 | `make handoff`       | GDS, abstract LEF, Liberty models, netlist, SPEF and SDC of each mode, timed on an extraction run of their own |
 | `make handoff-views` | copies the built text views into `handoff/` (`handoff/compact/`) |
 | `make handoff-sums`  | sizes and SHA-256 of the GDS, netlist and SPEF |
 | `make chip-top`      | the eight-copy test top of the hand-off views (outside CI) |
-| `make images`        | the layout, clock-tree and PLL-corner supply pictures in `runs/` |
+| `make readback-mutants` | the nine readback mutants of `tests/mutants/readback/` against the bench runs that read PLL_CONFIG |
+| `make images`        | the layout, clock-tree, PLL-corner supply and patched-cell pictures in `runs/` |
 | `make timing-excerpts` | the path and clock-offset excerpts of the run records |
 | `make signoff`       | everything from a clean checkout, the hand-off views, then the whole sign-off run and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make release`       | the release run of the sign-off command, after `make signoff`, into `build/signoff_release` (`build/signoff_release-compact`) |
+| `make release`       | the release run of the sign-off command, after `make signoff`, into `build/signoff_release-readback` (`build/signoff_release-compact-readback`) |
 | `make ci`            | the test command (below) |
 
 ## Test command
@@ -216,7 +259,9 @@ outline, and with `OUTLINE=compact` the compact outline, in
     make ci
 
 It runs the functional sign-off checks (lock, design, bench, coverage,
-mutants), the four-state reset check, the scan shift simulation and, for
-each outline, the flow through placement with its gate, the floorplan and
-scan check, the equivalence step and the early sign-off run. `.ci/run`
-calls it on a clean clone.
+mutants) on the patched sources, the readback mutants, the four-state reset
+check of the patched RTL and, on the release 1.1.1 base of each outline,
+the flow through placement with its gate, the floorplan and scan check, the
+equivalence step and the early sign-off run, with the scan shift simulation
+of the release outline's placed chains. `.ci/run` calls it on a clean
+clone.
