@@ -42,3 +42,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 
 # ======================================================================
 
 SIMULATOR     = poppy sim -nospecify --threads 3
+
+# Bench runs start every register and table at 0, as the sign-off bench
+# build does.
+BENCH_SIMULATOR = poppy sim -nospecify --threads 3 --x-initial 0 -initreg 0
