@@ -22,8 +22,8 @@ SUPPLY_WIDTH_DEF ?= $(BUILD_DIR)/final.def
 # ======================================================================
 
 CHECK_MODES    ?= func bypass shift
-SDC_BYPASS     ?= constraints/$(DESIGN)_bypass.sdc
-SDC_SHIFT      ?= constraints/$(DESIGN)_shift.sdc
+SDC_BYPASS     ?= $(SDC_PREFIX)_bypass.sdc
+SDC_SHIFT      ?= $(SDC_PREFIX)_shift.sdc
 PLL_LIB_FF     ?= views/channel_pll_ff.lib
 MACRO_LIBS_FF  ?= $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib $(PLL_LIB_FF)
 
@@ -105,3 +105,38 @@ timing-excerpts:
 	@status=0; \
 	$(foreach mode,func bypass shift,$(foreach corner,slow fast,$(call excerpt_run,$(mode),$(corner)))) \
 	cat $(REPORT_DIR)/timing_excerpts.txt; exit $$status
+
+# ======================================================================
+# Path families
+# ======================================================================
+
+# make path-families times the latest layout against the constraints
+# named by FAMILY_SDC (constraints/NAME_MODE.sdc, default this build's)
+# and writes the failing endpoints of each mode and corner, grouped by
+# family, to $(REPORT_DIR)/path_families_$(FAMILY_TAG).txt.
+FAMILY_SDC  ?= $(SDC_PREFIX)
+FAMILY_TAG  ?= $(notdir $(FAMILY_SDC))
+FAMILY_SPEF ?= $(SIGNOFF_DIR)/parasitics
+
+.PHONY: path-families
+path-families:
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@test -n "$(CLOCK_DEF)" || { echo "FAIL path-families: no routed layout in $(BUILD_DIR)"; exit 1; }
+	@status=0; \
+	for run in func/slow bypass/slow shift/slow func/fast bypass/fast shift/fast; do \
+	  mode=$${run%/*}; corner=$${run#*/}; \
+	  if [ $$corner = slow ]; then libs="$(CELL_LIBS_SS) $(MACRO_LIBS_SS)"; spef=SS; \
+	  else libs="$(CELL_LIBS_FF) $(MACRO_LIBS_FF)"; spef=FF; fi; \
+	  ( CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(CLOCK_DEF) CHECK_SDC=$(FAMILY_SDC)_$$mode.sdc \
+	    CHECK_LIBS="$$libs" CHECK_SPEF=$(FAMILY_SPEF)/$$spef.spef \
+	    $(VIEWER) -log $(LOG_DIR)/families_$(FAMILY_TAG)_$${mode}_$$corner.log scripts/path_families.tcl > /dev/null 2>&1 ) & \
+	done; \
+	wait; \
+	rm -f $(REPORT_DIR)/path_families_$(FAMILY_TAG).txt; \
+	for run in func/slow bypass/slow shift/slow func/fast bypass/fast shift/fast; do \
+	  mode=$${run%/*}; corner=$${run#*/}; log=$(LOG_DIR)/families_$(FAMILY_TAG)_$${mode}_$$corner.log; \
+	  grep -q "^$$run done" $$log || { echo "FAIL path-families $$run: no result, see $$log"; status=1; }; \
+	  grep -E "^$$run " $$log >> $(REPORT_DIR)/path_families_$(FAMILY_TAG).txt || true; \
+	done; \
+	grep -E " summary: | port " $(REPORT_DIR)/path_families_$(FAMILY_TAG).txt || true; \
+	exit $$status
