@@ -20,11 +20,32 @@ OUT_SUFFIX   := $(if $(filter-out release,$(OUTLINE)),-$(OUTLINE))
 # Release 1.2 is the routed block of release 1.1.1 with the functional
 # patch eco/readback_*; ECO=none builds and signs off the base alone.
 ECO          ?= readback
+
+# GRADE=1280 builds the 1.28 GHz grade: a new implementation of release
+# 1.2's function from rtl_1280/, in the release outline, from synthesis
+# on, under its own constraints, build folder and sign-off name.
+GRADE        ?=
+ifneq ($(GRADE),)
+ifneq ($(GRADE),1280)
+$(error GRADE is empty or 1280, not $(GRADE))
+endif
+ifneq ($(OUTLINE)$(ECO),releasereadback)
+ifneq ($(OUTLINE)$(ECO),releasenone)
+$(error GRADE=$(GRADE) is built in the release outline from its own sources, not with OUTLINE=$(OUTLINE) ECO=$(ECO))
+endif
+endif
+override ECO := none
+endif
+
+# Line reference of the chip: 144 MHz, or 160 MHz for the grade
+REFERENCE_MHZ       := $(if $(GRADE),160,144)
+REFERENCE_PERIOD_PS := $(if $(GRADE),6250,6944)
+
 ECO_SUFFIX   := $(if $(filter-out none,$(ECO)),-$(ECO))
-RUN_SUFFIX   := $(OUT_SUFFIX)$(ECO_SUFFIX)
-BASE_NAME    := $(DESIGN)$(OUT_SUFFIX)
+RUN_SUFFIX   := $(OUT_SUFFIX)$(ECO_SUFFIX)$(if $(GRADE),_$(GRADE))
+BASE_NAME    := $(DESIGN)$(OUT_SUFFIX)$(if $(GRADE),_$(GRADE))
 SIGNOFF_NAME := $(BASE_NAME)$(ECO_SUFFIX)
-SIGNOFF_RUN   = $(SIGNOFF) run signoff/$(DESIGN)$(subst -,_,$(ECO_SUFFIX)).toml -D outline=$(OUTLINE)
+SIGNOFF_RUN   = $(SIGNOFF) run signoff/$(DESIGN)$(subst -,_,$(ECO_SUFFIX))$(if $(GRADE),_$(GRADE)).toml -D outline=$(OUTLINE)
 
 BASE_DIR     := build/$(BASE_NAME)
 BUILD_DIR    := build/$(SIGNOFF_NAME)
@@ -72,21 +93,20 @@ MACRO_LIBS_FF := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 # Sources and constraints
 # ======================================================================
 
-# design.json lists the sources once it exists; the PLL stays a black box
-# from its Liberty view, so its stub is left out.
-ifneq ($(wildcard design.json),)
-RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-else
-RTL_FILES    := rtl/sst_pkg.sv $(filter-out rtl/sst_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-endif
+# The design description lists the sources; the PLL stays a black box
+# from its Liberty view, so its stub is left out. The grade has its own.
+DESIGN_JSON  := $(if $(GRADE),design_$(GRADE).json,design.json)
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_RTL    := $(filter-out %/channel_pll.sv,$(RTL_FILES))
 
-SDC_FUNC     ?= constraints/$(DESIGN)_func.sdc
+# Each mode's constraints are $(SDC_PREFIX)_MODE.sdc.
+SDC_PREFIX   := constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))
+SDC_FUNC     := $(SDC_PREFIX)_func.sdc
 SDC_HELPER_DIR := /opt/signoff
 
 export DESIGN OUTLINE THREADS BUILD_DIR REPORT_DIR PLATFORM_DIR TECH_LEF CELL_LEFS \
        MACRO_LEFS CELL_LIBS_SS MACRO_LIBS_SS CELL_LIBS_FF MACRO_LIBS_FF \
-       SDC_FUNC SDC_HELPER_DIR
+       SDC_PREFIX SDC_FUNC SDC_HELPER_DIR GRADE REFERENCE_PERIOD_PS
 export RTL_FILES := $(SYNTH_RTL)
 export SYNTH_SDC := $(SDC_FUNC)
 
@@ -97,6 +117,9 @@ else
 FINAL_DB     := $(BUILD_DIR)/supply.odb
 endif
 export FINAL_DB
+ifneq ($(GRADE),)
+include flow/grade.mk
+endif
 
 # ======================================================================
 # Content stamps
@@ -209,7 +232,8 @@ endif
 # The whole sign-off run, then every own check; each one runs even when
 # an earlier one fails, and the target fails if any of them did.
 OWN_CHECKS := check-floorplan clock_tree_check slvt_share utilization_check ir_check \
-              vddpll_isolation supply_width_check bump-sites-check xstate-check scan-shift-check
+              vddpll_isolation supply_width_check bump-sites-check xstate-check scan-shift-check \
+              $(GRADE_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
@@ -237,14 +261,16 @@ endif
 # Continuous integration
 # ======================================================================
 
-.PHONY: ci ci-base ci-compact ci-layout function-check
+.PHONY: ci ci-base ci-compact ci-grade ci-layout function-check
 
-function-check: $(if $(ECO_SUFFIX),eco-sources)
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_function$(RUN_SUFFIX)
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
+function-check: $(if $(ECO_SUFFIX),eco-sources) $(if $(GRADE),grade-sources)
+	$(SIGNOFF_RUN) --only $(FUNCTION_CHECKS) --out build/signoff_function$(RUN_SUFFIX)
 
 ifeq ($(ECO),none)
 ci-layout: ci-flow equivalence
-	$(SIGNOFF_RUN) --early $(BUILD_DIR)/place.def --out build/signoff_early$(OUT_SUFFIX)
+	$(SIGNOFF_RUN) --early $(BUILD_DIR)/place.def --out build/signoff_early$(OUT_SUFFIX)$(if $(GRADE),_$(GRADE))
 else
 ci-layout:
 	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory ECO=none ci-layout
@@ -261,7 +287,13 @@ ci-base:
 	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory ECO=none ci-layout scan-shift-check
 	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory ECO=none OUTLINE=compact ci-layout
 
-ci: function-check $(if $(ECO_SUFFIX),readback-mutants) xstate-check ci-base
+# The 1.28 GHz grade builds release 1.2's RTL, whose mutants the release
+# configuration runs, so CI runs the grade's bench and coverage at its own
+# reference period, and its flow through placement.
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1280 FUNCTION_CHECKS=design,bench,coverage function-check ci-layout
+
+ci: function-check $(if $(ECO_SUFFIX),readback-mutants) xstate-check ci-base ci-grade
 include scripts/checks_power.mk
 include flow/handoff.mk
 include flow/images.mk

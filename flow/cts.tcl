@@ -791,7 +791,7 @@ foreach iterm [$divider_output getITerms] {
 set ::clock_tree_built 1
 foreach mode [concat func $test_modes] {
   set_mode $mode
-  read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : "constraints/$::env(DESIGN)_$mode.sdc"}]
+  read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : "$::env(SDC_PREFIX)_$mode.sdc"}]
   set_propagated_clock [all_clocks]
 }
 set_mode func

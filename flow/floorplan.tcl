@@ -53,7 +53,7 @@ foreach lib [$db getLibs] {
 set site_width  [expr {[$site getWidth] / 1e3}]
 set row_height  [expr {[$site getHeight] / 1e3}]
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_area   [expr {($cell_area + $macro_area) / $frozen_fit_utilization}]
 set sum         [expr {2.0 * $core_margin * (1.0 + $die_aspect)}]
 set die_height  [expr {($sum + sqrt($sum * $sum - 4.0 * $die_aspect * \
                    (4.0 * $core_margin * $core_margin - $core_area))) / (2.0 * $die_aspect)}]
@@ -66,7 +66,8 @@ set die_width   [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height  [expr {ceil($die_height / $row_height) * $row_height}]
 
 # A frozen outline stands; a netlist that no longer fits it at the
-# starting utilization stops the flow rather than moving the outline.
+# utilization of settings.tcl stops the flow rather than moving the
+# outline.
 if {[llength $frozen_die] == 2} {
   lassign $frozen_die frozen_width frozen_height
   if {$die_width > $frozen_width + 0.001 || $die_height > $frozen_height + 0.001} {

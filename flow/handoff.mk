@@ -92,7 +92,7 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
 
 # The budget registers of every mode are chosen at SS.
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(call signoff_spef,ss) flow/handoff_sdc.tcl $(CONSTRAINTS) $(HANDOFF_COMMON)
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(SDC_PREFIX)_%.sdc $(call signoff_spef,ss) flow/handoff_sdc.tcl $(CONSTRAINTS) $(HANDOFF_COMMON)
 	@mkdir -p $(HANDOFF_DIR)/work $(LOG_DIR)
 	HANDOFF_CORNER=ss HANDOFF_MODE=$* $(call run_router,flow/handoff_sdc.tcl,$(LOG_DIR)/handoff_sdc_$*.log)
 
@@ -113,7 +113,7 @@ $(HANDOFF_DIR)/work/$(3)_writer.lib $(HANDOFF_DIR)/work/$(3)_measured.json &: $(
 $(HANDOFF_DIR)/$(3).lib $(HANDOFF_DIR)/reports/arcs_$(3).rpt &: $(HANDOFF_DIR)/work/$(3)_writer.lib \
     $(HANDOFF_DIR)/work/$(3)_measured.json flow/write_model_arcs.py
 	@mkdir -p $(HANDOFF_DIR)/reports
-	python3 flow/write_model_arcs.py $(HANDOFF_DIR)/work/$(3)_writer.lib $(HANDOFF_DIR)/work/$(3)_measured.json \
+	python3 flow/write_model_arcs.py --reference-mhz $(REFERENCE_MHZ) $(HANDOFF_DIR)/work/$(3)_writer.lib $(HANDOFF_DIR)/work/$(3)_measured.json \
 	  $(HANDOFF_DIR)/$(3).lib $(HANDOFF_DIR)/reports/arcs_$(3).rpt
 endef
 
@@ -141,11 +141,11 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
 # ======================================================================
 
 # The text views that the chip reads stand in handoff/ for the release
-# outline and in handoff/compact/ for the compact one, and the release run
-# compares each with this build. The chip clock template serves both
-# outlines. It is written by hand in handoff/ and only copied into the
-# build.
-COMMITTED_DIR   := handoff$(if $(OUT_SUFFIX),/$(OUTLINE))
+# outline, in handoff/compact/ for the compact one and in handoff/1280/
+# for the 1.28 GHz grade, and the release run compares each with this
+# build. The chip clock template serves all three. It is written by hand
+# in handoff/ and only copied into the build.
+COMMITTED_DIR   := handoff$(if $(OUT_SUFFIX),/$(OUTLINE))$(if $(GRADE),/$(GRADE))
 GENERATED_VIEWS := $(DESIGN).lef $(foreach name,$(MODEL_NAMES),$(name).lib) \
                    $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
 BUILD_PRODUCTS  := $(DESIGN).gds $(DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef)

@@ -12,7 +12,7 @@ set corner_name [string tolower $corner]
 # ports from its own registers.
 read_signoff_parasitics
 set sdc $handoff_dir/work/${design}_${mode}_${corner_name}_clocks.sdc
-write_text $sdc [resolved_constraints constraints/${design}_$mode.sdc 0]
+write_text $sdc [resolved_constraints $::env(SDC_PREFIX)_$mode.sdc 0]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

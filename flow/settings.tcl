@@ -32,6 +32,13 @@ switch -- $outline {
   }
 }
 
+# A netlist must fit its frozen outline at the starting utilization. The
+# 1.28 GHz grade keeps the release outline by definition, so its netlist,
+# synthesized for the faster clock, need only fit within the band that
+# the utilization check allows (two points above the start).
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set frozen_fit_utilization [expr {$grade eq "" ? $core_utilization : $core_utilization + 0.02}]
+
 # ======================================================================
 # Macros
 # ======================================================================
@@ -186,7 +193,7 @@ proc read_test_modes {} {
     set_mode $mode
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-    read_sdc constraints/$::env(DESIGN)_$mode.sdc
+    read_sdc $::env(SDC_PREFIX)_$mode.sdc
     set_propagated_clock [all_clocks]
   }
   set_mode func

@@ -13,12 +13,12 @@ import sys
 # ======================================================================
 
 CLOCKS = {
-    "func": ("pll_ref_clk takes the 144 MHz line reference. The PLL multiplies it by 8 "
+    "func": ("pll_ref_clk takes the {reference} MHz line reference. The PLL multiplies it by 8 "
              "for the core clock (trapezoid ports, trap_in_clk, trap_out_clk), and the "
              "control divider halves the core clock, which gives 4 times the reference "
              "(AXI4-Lite ports, axi_clk). Time each copy with clocks generated on its "
              "pll_ref_clk pin with -multiply_by 8 and -multiply_by 4, as "
-             "kanpur_sst_chip.sdc does, and keep the 144 MHz clock at the chip."),
+             "kanpur_sst_chip.sdc does, and keep the {reference} MHz clock at the chip."),
     "bypass": ("pll_ref_clk runs the core tree through the bypass multiplexer, and the "
                "control divider halves it (AXI4-Lite ports, axi_clk). Time each copy with "
                "clocks generated on its pll_ref_clk pin with -divide_by 1 and -divide_by 2, "
@@ -199,6 +199,7 @@ def main():
     parser.add_argument("measured", help="arrivals of the forwarded clocks")
     parser.add_argument("model", help="Liberty file to write")
     parser.add_argument("report", help="list of the arcs and who wrote them")
+    parser.add_argument("--reference-mhz", default="144", help="line reference of the chip")
     arguments = parser.parse_args()
 
     with open(arguments.draft) as handle:
@@ -268,7 +269,7 @@ def main():
     header = [
         "/* kanpur_sst model, %s mode, corner %s, from the routed block with the sign-off extraction. */"
         % (mode, corner.upper()),
-        "/* Clocks: %s */" % CLOCKS[mode],
+        "/* Clocks: %s */" % CLOCKS[mode].format(reference=arguments.reference_mhz),
     ]
     if mode == "func":
         header.append("/* Estimates: %s */" % PLL_NOTE)

@@ -19,7 +19,7 @@ read_signoff_parasitics
 # The model copy makes it a clock generated from pll_ref_clk at eight
 # times its frequency instead, so that the writer relates the core and
 # control registers to the port through the in-phase PLL view.
-set text [resolved_constraints constraints/${design}_$mode.sdc 0]
+set text [resolved_constraints $::env(SDC_PREFIX)_$mode.sdc 0]
 if {$mode eq "func"} {
   if {![regsub {\ncreate_clock -name core_clk [^\n]*\[get_pins u_pll/clk_out\]\n} $text "\n" text]} {
     error "write_timing_model: no core clock on u_pll/clk_out in the $mode constraints"

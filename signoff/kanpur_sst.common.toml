@@ -1,22 +1,6 @@
 # ----------------------------------------------------------------------
-# kanpur_sst.common.toml : modes, macros, scan and crossings of the block
+# kanpur_sst.common.toml : macros, scan and crossings of the block
 # ----------------------------------------------------------------------
-
-# ======================================================================
-# Modes
-# ======================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/kanpur_sst_func.sdc"]
-
-[[mode]]
-name = "bypass"
-sdc  = ["constraints/kanpur_sst_bypass.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/kanpur_sst_shift.sdc"]
 
 # ======================================================================
 # Scan port budgets (40% of the scan period each way)

@@ -2,7 +2,7 @@
 # kanpur_sst_readback.toml : sign-off of the PLL_CONFIG readback patch
 # ----------------------------------------------------------------------
 
-include  = ["signoff/kanpur_sst.limits.toml", "signoff/kanpur_sst.common.toml",
+include  = ["signoff/kanpur_sst.limits.toml", "signoff/kanpur_sst.common.toml", "signoff/modes.toml",
             "signoff/readback/$outline.toml", "signoff/outline/${outline}_grid.toml"]
 patience = 3
 

@@ -82,7 +82,7 @@ if {$view eq "model"} {
 # ======================================================================
 
 for {set copy 0} {$copy < $copies} {incr copy} {
-  create_clock -name line_reference_$copy -period 6944 [get_ports pll_ref_clk_$copy]
+  create_clock -name line_reference_$copy -period $::env(REFERENCE_PERIOD_PS) [get_ports pll_ref_clk_$copy]
   create_clock -name scan_$copy -period 10000 [get_ports scan_clk_$copy]
 }
 set_propagated_clock [all_clocks]
