@@ -171,7 +171,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
 	$$(call run_router,flow/$(1).tcl,$(LOG_DIR)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl))
+$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(if $(GRADE),flow/grade_pins.tcl handoff/kanpur_sst.lef)))
 $(eval $(call layout_stage,place,$(BUILD_DIR)/floorplan.odb,flow/place.tcl flow/scan_stitch.tcl))
 # The stages from the clock tree on also read the FF libraries.
 LATE_STAGE_INPUTS := $(PLL_LIB_FF)

@@ -267,7 +267,11 @@ set_io_pin_constraint -pin_names [get_ports {axi_* *_rst_n}] \
 set_io_pin_constraint -pin_names [get_ports {scan_*}] \
   -region [edge_range bottom $south_mid [expr {$die_width - 2.0}]]
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+if {$grade eq ""} {
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+} else {
+  source [file join $flow_dir grade_pins.tcl]
+}
 
 # ======================================================================
 # Scan flops and power grid
