@@ -127,6 +127,11 @@ set sram_late_retry         30.0
 set clock_leaf_cell         BUFx4_ASAP7_75t_SL
 set clock_gate_span         30.0
 set clock_gate_least        2
+# The grade lets a gate copy serve a single register, so that a pair of
+# registers far apart is split too and never shares a copy at its middle.
+if {$grade ne ""} {
+  set clock_gate_least      1
+}
 set clock_gate_direct       8
 set divider_instance        {u_clock_reset.divider_q$_DFF_P_}
 set divider_master          SDFHx4_ASAP7_75t_SL
