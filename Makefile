@@ -291,7 +291,8 @@ ci-base:
 # configuration runs, so CI runs the grade's bench and coverage at its own
 # reference period, and its flow through placement.
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=1280 FUNCTION_CHECKS=design,bench,coverage function-check ci-layout
+	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory GRADE=1280 \
+	  FUNCTION_CHECKS=design,bench,coverage function-check ci-layout
 
 ci: function-check $(if $(ECO_SUFFIX),readback-mutants) xstate-check ci-base ci-grade
 include scripts/checks_power.mk
