@@ -103,17 +103,21 @@ proc path_shares {path} {
 # ======================================================================
 
 set delay [expr {$corner eq "slow" ? "max" : "min"}]
+
+# Each search frees the paths of the one before, so the least slack is
+# read into text first.
+set least [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+set least_text [format "least slack %.1f ps from %s to %s" [get_property $least slack] \
+                  [get_full_name [get_property $least startpoint]] [get_full_name [get_property $least endpoint]]]
+
 set paths [find_timing_paths -path_delay $delay -group_path_count $limit -endpoint_path_count 1 -slack_max 0]
 set failing [llength $paths]
 set total 0.0
 foreach path $paths {
   set total [expr {$total + [get_property $path slack]}]
 }
-set least [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
-puts [format "%s summary: %d failing endpoints, total %.1f ps%s, least slack %.1f ps from %s to %s" \
-        $label $failing $total [expr {$failing >= $limit ? " (read only the first $limit)" : ""}] \
-        [get_property $least slack] [get_full_name [get_property $least startpoint]] \
-        [get_full_name [get_property $least endpoint]]]
+puts [format "%s summary: %d failing endpoints, total %.1f ps%s, %s" \
+        $label $failing $total [expr {$failing >= $limit ? " (read only the first $limit)" : ""}] $least_text]
 
 array unset groups
 foreach path $paths {
