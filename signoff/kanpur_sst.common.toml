@@ -97,8 +97,10 @@ scheme = "static"
 from   = ["pll_bypass"]
 reason = "pll_bypass changes only while the core and control resets are asserted"
 
+# Which reference-domain register ends a chain follows the placement:
+# pll_enable in release 1.2.1, a bit of pll_fb_div in the 1.28 GHz grade.
 [[crossing]]
 scheme = "other"
-from   = ["u_pll_control.pll_enable"]
+from   = ["u_pll_control.pll_*"]
 to     = ["scan_out"]
 reason = "a chain end carries no functional data outside shift mode; in shift every register runs on the scan clock"

@@ -108,3 +108,24 @@ command = "make GRADE=1280 -f Makefile -f tests/cases/faults/faults.mk vddpll_is
 says    = "FAIL shapes.no_contact"
 needs   = ["build/kanpur_sst_1280/final.def"]
 release = true
+
+# An origin two straps east puts the last pad column 5.5 um past the die
+# edge. It must stop the bump plan, which otherwise passes against the
+# committed feed points.
+[[fault]]
+name    = "bump_pads_past_edge"
+build   = "sed -i 's/^BUMP_ORIGIN_release .*/BUMP_ORIGIN_release := 30.463 9.500/' scripts/checks_power.mk"
+command = "make GRADE=1280 -f Makefile -f tests/cases/faults/faults.mk bump-sites-check -o build/kanpur_sst_1280/final.def"
+says    = "FAIL bump_sites: VDD pad at (230.463, 9.500) reaches 5.507 um past the die edge"
+needs   = ["build/kanpur_sst_1280/final.def"]
+release = true
+
+# A netlist with one output queue register cut must fail the bench runs
+# at the release reference period.
+[[fault]]
+name    = "bench_period_register_cut"
+build   = "python3 tests/cases/faults/cut_register.py build/kanpur_sst_1280/final.v"
+command = "make GRADE=1280 -f Makefile -f tests/cases/faults/faults.mk bench-release-period-netlist -o build/kanpur_sst_1280/final.v"
+says    = "FAIL: bench runs at +period_ns=6.944"
+needs   = ["build/kanpur_sst_1280/final.v"]
+release = true
