@@ -75,3 +75,22 @@ kanpur_sst-readback,setup_slack_ns,0.028326
 kanpur_sst-readback,synth_cells,51514
 kanpur_sst-readback,timed_endpoints,123934
 kanpur_sst-readback,wire_length_um,666692
+kanpur_sst_1280,bench_clip_figures_per_clock,2
+kanpur_sst_1280,bench_cycles,2098
+kanpur_sst_1280,bench_lookup_latency_cycles,5
+kanpur_sst_1280,bench_lookups_per_clock,1
+kanpur_sst_1280,bench_steady_end_ns,1612.7
+kanpur_sst_1280,bench_steady_start_ns,557.8
+kanpur_sst_1280,cell_area_um2,11078.2
+kanpur_sst_1280,core_area_um2,44305.9
+kanpur_sst_1280,die_area_um2,45223.7
+kanpur_sst_1280,excepted_endpoints,146
+kanpur_sst_1280,exceptions,24
+kanpur_sst_1280,hold_slack_ns,0.010439
+kanpur_sst_1280,max_delays_ns,4.78125
+kanpur_sst_1280,period_ns,6.25
+kanpur_sst_1280,power_mw,157.431
+kanpur_sst_1280,setup_slack_ns,0.006604
+kanpur_sst_1280,synth_cells,52068
+kanpur_sst_1280,timed_endpoints,123962
+kanpur_sst_1280,wire_length_um,682246
