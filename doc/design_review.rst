@@ -353,3 +353,65 @@ layout of its first build (run 17). The cases below were found.
      - low
      - The text was corrected.
      - this document
+
+6 Grade plan review
+===================
+
+The plan of the 1.28 GHz grade (specification, section 17) was reviewed
+before its layout by a reader who had no part in it. The cases below were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A stage added between L3 and L4 to ease the way select, with one
+       taken out ahead of issue to keep 19 cycles, moves the swap from L4
+       at m+12 to m+13. A carry issued at m+5 then sets its valid bit at W1
+       on the swap edge, so the carry hold of 5 no longer holds, and the
+       credit loop takes one of the output queue's three spare entries.
+       The model works per transaction and the bench's lookup figure is
+       the port latency less 14, so neither sees it.
+     - high
+     - Every stage keeps its edge from the input transfer. The grade's RTL
+       is release 1.2's, because a new synthesis at 781.25 ps met timing
+       without moving logic (run 28), so no position changed and no extra
+       bench was needed.
+     - the locked bench at 6.25 ns on the grade's RTL and both netlists
+       (sign-off bench and gatesim) and at 6.944 ns on its RTL and final
+       netlist (``make bench-release-period``), run 29
+   * - G2
+     - Insertion from ``u_pll/clk_out`` judged in every mode. In bypass
+       and shift the sinks are reached from the reference or scan clock,
+       not from the PLL pin.
+     - low
+     - Insertion (350 ps, 420 ps through the divider) is judged in
+       functional mode at SS and FF, and skew (80 ps) in every mode.
+     - the clock-tree check of the grade's routed layout, run 29
+   * - G3
+     - Figures that follow from the clock are left at 1.152 GHz: periods in
+       the constraints and crossing bounds, the reference period of the
+       design description and the test top, and the counter wrap (1.68 s
+       at 1.28 GHz against 1.86 s).
+     - medium
+     - The specification restates each for the grade (section 17.2). The
+       grade has its own constraints, design description (6.25 ns) and
+       test top reference (6,250 ps).
+     - sign-off timing of every mode at the grade's periods, and the test
+       top with the grade's views, run 29
+   * - G4
+     - A grade that still misses after three attempts cannot end its
+       release run in SIGNOFF OPEN, because the release bars admit nothing
+       open.
+     - medium
+     - Only the grade's whole run may end OPEN with the listed miss. No
+       release run of the grade is then claimed, and the README says the
+       grade is not signed off. The grade met every target, so its release
+       run was run.
+     - the grade's whole run and its release run, run 29

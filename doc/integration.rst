@@ -761,3 +761,107 @@ model top met every neighbour check and agreed with the block within 1.7 ps
 beyond the clock-path credit. Its least hold slack is 29.4 ps into the
 rasterizer in shift at FF (6.0 ps for the release views), and its least setup
 slack in func at SS is 453.6 ps at ``trap_in0_data[0]``.
+
+12 1.28 GHz grade
+=================
+
+Release 1.3 adds a 1.28 GHz grade of the block for channels that run
+4,096-pixel lines at 1.25 MHz (kanpur-sst specification, section 17). It
+is release 1.2's function, the PLL_CONFIG readback included, synthesized
+and laid out again at 781.25 ps in the release outline, and it is a
+drop-in for the release outline's site on the chip's bump array. Its
+figures come from run 29, and each rests on the abstract SRAM models and
+the project's own PLL views, so each is an estimate.
+
+12.1 Clocks and reference
+-------------------------
+
+The chip supplies a 160 MHz line reference (6.25 ns) to ``pll_ref_clk``.
+The PLL multiplies it by 8 as before, so the core runs at 1.28 GHz and the
+control tree and ``axi_clk`` at 640 MHz. The reset value of PLL_CONFIG,
+the register map and the start-up and bypass sequences of section 6 are
+unchanged, so the firmware needs no change. Bypass runs the core tree on
+the 160 MHz reference and the control tree at 80 MHz, and scan stays at
+100 MHz. The PLL at 1.28 GHz rests on the project's own PLL view, which
+is an estimate.
+
+The chip creates the line reference of each grade copy at 6,250 ps and
+calls the same clock template as for the other outlines.
+
+::
+
+  source kanpur_sst_chip.sdc
+  create_clock -name line_reference_0 -period 6250 [get_ports line_reference_0]
+  kanpur_sst_clocks u_channel_0 func line_reference_0
+
+12.2 Site, pins and bumps
+-------------------------
+
+The grade keeps the release outline (232.956 x 194.130 um), its ports,
+pin shapes, pin order and the M9 straps under the chip's pads. Its
+floorplan takes every signal pin from the release outline's abstract, and
+the sign-off ``frozen`` check found 0 changes in ports, pins, pin order,
+outline and M9 against release 1.2.1's layout built in the same run. The
+grade's abstract ``handoff/1280/kanpur_sst.lef`` is equal to
+``handoff/kanpur_sst.lef`` byte for byte, since the abstract holds the
+outline, the pins, the M9 supply metal and whole-layer obstructions. The
+chip places a grade copy exactly as a release copy, with its VDD pad
+array at (17.963, 9.500) um from the copy's origin (section 5), and
+``VDD_PLL`` keeps its own two bumps.
+
+12.3 Views
+----------
+
+The committed text views of the grade stand in ``handoff/1280/`` under the
+same file names as in ``handoff/``, and ``make GRADE=1280 handoff`` writes
+them with the build products into ``build/kanpur_sst_1280/handoff/``. The
+Liberty models name the 160 MHz reference. The build products of run 29
+are listed in its record.
+
+12.4 Timing model
+-----------------
+
+The grade's models are written as in section 8, at the grade's periods.
+Against the release outline's views, the clock arrivals and the port
+slack differ as listed below (func, SS, from the PLL pin, ps). The
+forwarded clocks move closer to the mean register arrival, and every port
+keeps positive slack against its budget of 350 ps (trapezoid) and 870 ps
+(AXI4-Lite) outside delay at the new periods.
+
+==============================  ====================  ====================
+Figure                          Release, run 26       1.28 GHz grade
+==============================  ====================  ====================
+core register mean arrival      282.6                 284.7
+control register mean arrival   276.5                 299.9
+trap_in_clk to the core mean    +59.3                 +26.3
+trap_out_clk to the core mean   +39.2                 +38.3
+axi_clk to the control mean     +24.3                 +22.5
+trapezoid input setup slack     75.0                  37.6
+trapezoid output setup slack    90.8                  53.6
+AXI4-Lite input setup slack     214.9                 135.4
+AXI4-Lite output setup slack    452.8                 412.9
+==============================  ====================  ====================
+
+12.5 Power, drop and clocks
+---------------------------
+
+Power and drop were computed on the workload at the grade's clock, with
+the SRAM figures of the specification scaled by 1280/1152 (1.667 mW for
+each ``fakeram_256x64`` and 1.334 mW for each ``fakeregfile_128x64``).
+
+========================================  ===================  ===================
+Figure                                    Release, run 26      Grade, run 29
+========================================  ===================  ===================
+core insertion, func SS and FF (ps)       342.1 and 225.6      338.6 and 226.5
+core skew, func SS and FF (ps)            61.3 and 46.1        45.2 and 30.4
+control insertion, func SS and FF (ps)    300.6 and 188.1      325.5 and 204.8
+power on the workload at SS               141.7 mW             157.4 mW
+macro power at SS                         110.0 mW             121.4 mW
+static drop, VDD / VSS / VDD_PLL          0.82 / 0.95 / 0.61%  0.91 / 1.06 / 0.61%
+worst setup slack, func SS (ps)           +28.3                +6.6
+worst hold slack, FF (ps)                 +2.1                 +10.4
+========================================  ===================  ===================
+
+The worst drop is at the west elastic buffers, 5.76 mV on VDD at
+``u_lane_input0.u_buffer_high.u_macro`` and 6.67 mV on VSS at
+``u_lane_input1.u_buffer_high.u_macro``.

@@ -1034,3 +1034,69 @@ The registers counted so far are the output queues (5,120), valid bits
 to leave room for operands and counters that the first synthesis will show.
 The register count, and with it the chain length, is derived again from that
 synthesis before the scan ports are frozen.
+
+17 1.28 GHz grade
+=================
+
+17.1 Purpose and sources
+------------------------
+
+The 1.28 GHz grade serves channels that run 4,096-pixel lines at 1.25 MHz. It
+is a second implementation of release 1.2's function, the PLL_CONFIG readback
+included, in the release outline (232.956 x 194.130 um) with the same ports,
+pin shapes and order, and the same M9 straps and bump pads, so the chip can
+place either grade on one site of its bump array. Everything below M9 is laid
+out again from synthesis.
+
+The grade's RTL is release 1.2's RTL without change. make applies the patches
+of ``eco/readback_*`` to a copy of the frozen sources in the grade's build
+folder and synthesizes that copy at the grade's clock. No unit or register
+differs from release 1.2, because the first attempt, synthesis and layout of
+the unchanged RTL at 781.25 ps, met timing (section 17.4). The pipeline table
+of section 4 therefore holds edge for edge, and with it the carry hold of
+section 7 and the output queue depth of section 16.
+
+17.2 Clocks and figures that follow from them
+---------------------------------------------
+
+The PLL multiplies its reference by 8, as in release 1.2, so the reset value
+of PLL_CONFIG is unchanged and the chip supplies a 160 MHz line reference.
+Bypass runs the core tree on the reference and the control clock at half of
+it. Scan stays at 100 MHz. The clocks of section 8 become the following.
+
+============  ==============================================  ============================
+Clock         Source                                          Period (ns)
+============  ==============================================  ============================
+core_clk      PLL pin ``u_pll/clk_out``                       0.78125 (6.25 in bypass)
+ctrl_clk      core clock divided by 2 at the trunk            1.5625 (12.5 in bypass)
+ref_clk       port ``pll_ref_clk``                            6.25
+scan_clk      port ``scan_clk``                               10.0
+============  ==============================================  ============================
+
+The figures that follow from the clock are restated below. Every other
+figure of this specification, in cycles, bits, entries, micrometres and
+picoseconds of budget, holds for the grade as written.
+
+=======================================  ====================  ==========================================
+Figure                                   Release 1.2           1.28 GHz grade
+=======================================  ====================  ==========================================
+figure rate (section 5)                  2.304 x 10^9 per s    2.56 x 10^9 per s
+port budgets, outside delay (section 8)  350 ps trapezoid,     unchanged, leaving 431 ps and 692 ps
+                                         870 ps AXI4-Lite      inside at the new periods
+crossing and reset bounds (constraints)  868 ps                781.25 ps, one core period
+reference period of the design           6.944 ns              6.25 ns
+description and the bench
+reference period of the test top         6.944 ns              6.25 ns
+minimum reset length (section 10.2)      8 reference cycles,   8 reference cycles, 50.0 ns
+                                         55.6 ns
+core edges in the minimum reset          64                    64, in 50.0 ns
+reference chain delay (section 14.1)     from a 6.944 ns path  from a 6.25 ns path
+counter wrap (section 16)                >= 1.86 s             >= 1.68 s
+SRAM power at SS (section 13)            1.5 and 1.2 mW        1.667 and 1.334 mW, scaled by 1280/1152
+=======================================  ====================  ==========================================
+
+The constraints of the grade are ``constraints/kanpur_sst_1280_*.sdc`` and
+``constraints/crossings_1280.tcl``. They differ from the released ones only
+in the periods and the crossing bounds. The clock tree targets of section 14
+(350 ps, 420 ps through the divider, 80 ps of skew) and the uncertainty of
+26 ps and 8 ps apply unchanged.
