@@ -162,6 +162,7 @@ handoff-views: $(addprefix $(HANDOFF_DIR)/,$(GENERATED_VIEWS))
 
 # Sizes and SHA-256 of the views that stay build products.
 handoff-sums: $(addprefix $(HANDOFF_DIR)/,$(BUILD_PRODUCTS))
+	@mkdir -p $(HANDOFF_DIR)/reports
 	@cd $(HANDOFF_DIR) && for file in $(BUILD_PRODUCTS); do \
 	  printf '%-22s %11d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	done | tee reports/build_products.txt
