@@ -20,7 +20,9 @@ sections 2 to 10 and the compact outline of section 11. Release 1.2 is the
 routed release 1.1.1 block with a functional patch that makes PLL_CONFIG
 read back the setting that the PLL runs (section 6). Release 1.2.1 keeps
 that layout and states where each copy must stand on the chip's bump
-array, with every bump pad inside the die (sections 3 and 5). Each copy locks to
+array, with every bump pad inside the die (sections 3 and 5). Release 1.3
+keeps both outlines and adds a 1.28 GHz grade for the release outline's
+site (section 12). Each copy locks to
 the line reference of its own channel, so the copies share no clock and no
 path between copies is timed.
 
@@ -52,6 +54,11 @@ Run    Made                                                           Record
                                                                       strap
 26     release 1.2.1: clean rebuild and patch of both outlines,       Run 26: release 1.2.1
        sign-off and release runs, views and their eight-copy top
+27     release 1.2.1 timed at the 1.28 GHz grade's clocks             Run 27: release 1.2.1 timed at the 1.28 GHz
+                                                                      grade
+28     layout attempts of the 1.28 GHz grade                          Run 28: layout attempts of the 1.28 GHz grade
+29     release 1.3: both outlines rebuilt, the grade's sign-off and   Run 29: release 1.3, the 1.28 GHz grade signed
+       release runs, views and their eight-copy top                   off
 =====  =============================================================  ==============================================
 
 Runs 11 and 12 first read the layout of run 08 and describe how the views and
@@ -865,3 +872,16 @@ worst hold slack, FF (ps)                 +2.1                 +10.4
 The worst drop is at the west elastic buffers, 5.76 mV on VDD at
 ``u_lane_input0.u_buffer_high.u_macro`` and 6.67 mV on VSS at
 ``u_lane_input1.u_buffer_high.u_macro``.
+
+12.6 Eight copies
+-----------------
+
+The test top of run 29 placed eight copies of the grade's abstract on the
+bump array of section 3, 250.128 x 250.56 um apart, and routed it. Every
+signal net was routed (5,608 of 5,608) with no open and no router
+violation, every pad lay inside its copy and matched the block model, and
+the PLL ground and the ``VDD_PLL`` isolation held in 8 of 8 copies. The
+model top, timed with the 6,250 ps line reference, met every neighbour
+check. Its least hold slack is 19.3 ps on ``axi_rdata[0]`` in shift at
+FF, and its least setup slack in func at SS is 352.8 ps at
+``trap_in0_data[0]``.

@@ -16,7 +16,8 @@ figures go to the rasterizer.
 The block is one flat level, ``kanpur_sst``, in ASAP7 at 1.152 GHz. It contains
 about 50,000 cells (an estimate until the first synthesis), 20 kit SRAM macros
 and the channel PLL as a black box. The ASIC places it eight times, once per
-channel.
+channel. A 1.28 GHz grade of the same function and site is specified in
+section 17.
 
 A stripe lies between two border scanlines. The field border F is its first
 scanline, where the open pieces of the previous stripe resume. The stripe
@@ -1052,7 +1053,7 @@ The grade's RTL is release 1.2's RTL without change. make applies the patches
 of ``eco/readback_*`` to a copy of the frozen sources in the grade's build
 folder and synthesizes that copy at the grade's clock. No unit or register
 differs from release 1.2, because the first attempt, synthesis and layout of
-the unchanged RTL at 781.25 ps, met timing (section 17.4). The pipeline table
+the unchanged RTL at 781.25 ps, met timing (section 17.3). The pipeline table
 of section 4 therefore holds edge for edge, and with it the carry hold of
 section 7 and the output queue depth of section 16.
 
@@ -1100,3 +1101,28 @@ The constraints of the grade are ``constraints/kanpur_sst_1280_*.sdc`` and
 in the periods and the crossing bounds. The clock tree targets of section 14
 (350 ps, 420 ps through the divider, 80 ps of skew) and the uncertainty of
 26 ps and 8 ps apply unchanged.
+
+17.3 Layout
+-----------
+
+The grade is laid out by the release flow with three differences, each
+set in the flow for the grade alone.
+
+* Synthesis and every layout stage take the grade's constraints, so the
+  netlist is mapped and sized for 781.25 ps. This alone closed the ten
+  path families that release 1.2.1 misses at the grade's clock, 174
+  endpoints at up to -58.4 ps.
+* The floorplan places every signal pin at the layer, centre and size
+  that the release outline's abstract ``handoff/kanpur_sst.lef`` gives it,
+  in place of the pin placer, so the pins equal release 1.2.1's.
+* The clock tree splits a clock gate's registers into groups of at most
+  30 um down to single registers, where the release flow stops at groups
+  of fewer than four. Without it two registers 89 um apart shared one gate
+  copy at their midpoint, and the core insertion reached 353.1 ps.
+
+The netlist fits the release outline at 54.9% of the core, within the
+two points above the 53% start that the utilization check allows. The
+supply grid, the M9 straps and the bump pads are those of the release
+outline, and the drop is computed with the pads of section 13.1. The
+trial of RTL changes and the three attempts are recorded in run 28, and
+the figures of the signed-off layout in run 29.

@@ -95,4 +95,6 @@ core insertion at SS (ps)     320.8
 core skew at SS (ps)          27.9
 ============================  ==============
 
-The routed and signed-off figures of this layout are those of run 29.
+After routing and the scripted ECO stage the layout met every target at
+sign-off: setup +6.6 ps and hold +10.4 ps, core insertion 338.6 ps and
+skew 45.2 ps at SS (run 29).

@@ -10,8 +10,10 @@ The table lists every run that decided something. Runs 17 to 19 are of the
 compact outline, run 20 rebuilt both outlines, run 21 redrew their M9 supply
 straps, run 22 rebuilt both for release 1.1.1, run 23 brought up the
 PLL_CONFIG readback patch, run 24 rebuilt and patched both for release
-1.2, run 25 tried the bump model with every pad inside the die, and run 26
-rebuilt and patched both for release 1.2.1. The stage column gives the last stage reached, or the verdict of a
+1.2, run 25 tried the bump model with every pad inside the die, run 26
+rebuilt and patched both for release 1.2.1, run 27 timed release 1.2.1 at
+1.28 GHz, run 28 tried the layouts of the 1.28 GHz grade, and run 29
+signed off the grade for release 1.3. The stage column gives the last stage reached, or the verdict of a
 whole sign-off run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 26 ps
 setup uncertainty; hold is at FF. Figures before routing use ideal clocks
 and placement parasitics, and every figure rests on the abstract SRAM models
@@ -52,6 +54,12 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 25    bump model, origin trials   ir           n/a       n/a        n/a       n/a       n/a    n/a        `25`_
 26    release 1.2.1, release      passed       +28.3     0          +2.1      0         0      24,783     `26`_
 26    release 1.2.1, compact      passed       +39.5     0          +6.9      0         0      24,634     `26`_
+27    release 1.2.1 at 1.28 GHz   timed        -58.4     -2,981     +2.1      n/a       n/a    24,783     `27`_
+28    grade, new synthesis        routed       +19.4     0          +9.5      0         0      24,690     `28`_
+28    grade, RTL trial            clock tree   +16.9     0          +6.5      n/a       n/a    24,686     `28`_
+28    grade, release pins         ECO          +8.7      0          +10.9     0         0      24,993     `28`_
+28    grade, gate copies split    clock tree   +18.0     0          +6.4      n/a       n/a    24,624     `28`_
+29    release 1.3, grade          passed       +6.6      0          +10.4     0         0      24,892     `29`_
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 
 .. _01: run01_first_synthesis.rst
@@ -79,3 +87,6 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 .. _24: run24_release_1_2.rst
 .. _25: run25_bump_model.rst
 .. _26: run26_release_1_2_1.rst
+.. _27: run27_grade_miss.rst
+.. _28: run28_grade_attempts.rst
+.. _29: run29_release_1_3.rst

@@ -6,56 +6,101 @@ the current stripe, keeps the pieces that continue into the next stripe in a
 four-way hashed carry table, and rejoins them with their carried crossings in
 the next stripe, so that both sides of every seam use the same snapped
 corners. The block is flat in ASAP7 at 1.152 GHz, with 51,000 cells, 20 SRAM
-macros and the channel PLL as a black box. This is release 1.2.1. It
-hands over the same design in two outlines: the release outline, frozen at
-RTL freeze at 53% starting utilization, and a compact outline at 62%, which
-is 14.3% smaller. Release 1.2 made PLL_CONFIG read back the setting that
-the PLL runs, as a functional patch of the routed release 1.1.1 layout of
-each outline. Release 1.2.1 keeps that layout byte for byte and computes
-the static drop with every bump pad inside the die, fed on each M9 strap
-of its net under it, so the compact outline needs no pad past its edge.
-Both outlines are signed off from a clean checkout of commit `9add0a9`
-(run 26), each with SIGNOFF PASS in its whole sign-off run and its release
-run, and `tb/pending` holds no row (see [Status](#status)).
+macros and the channel PLL as a black box. This is release 1.3. It adds a
+1.28 GHz grade of the same function for channels that run 4,096-pixel
+lines at 1.25 MHz, laid out again from synthesis in the release outline
+with the same ports, pins, M9 straps and bump pads, so the chip can place
+either grade on one site of its bump array (kanpur-sst specification,
+section 17). The grade's RTL is release 1.2's. The release outline and the
+compact outline of release 1.2.1 stay as they are and rebuild byte for
+byte. Release 1.3 takes its figures from a clean checkout of commit
+`c8077b0` (run 29): both outlines rebuilt release 1.2.1's products, and
+the grade's whole sign-off run and its release run ended in SIGNOFF PASS,
+with `tb/pending` empty (see [Status](#status)). Release 1.2.1 stands at
+commit `9add0a9` (run 26).
 
-![Routed layout of the patched release outline, run 26](runs/kanpur_sst-readback_layout.png)
-
-![Static drop on VDD of the compact outline at SS with its bump pads, bold VDD and thin VSS and PLL, run 26](runs/kanpur_sst-compact-readback_drop_vdd.png)
+![Routed layout of the 1.28 GHz grade, run 29](runs/kanpur_sst_1280_layout.png)
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures
-of each outline and names the check that gave each (records in `runs/`).
-Both outlines are the layouts of release 1.1.1 (run 22), rebuilt by make
-from the frozen sources and patched, in run 26 as in run 24. Every layout
+of each outline and of the 1.28 GHz grade, and names the check that gave
+each (records in `runs/`). Both outlines are the layouts of release 1.1.1
+(run 22), rebuilt by make from the frozen sources and patched, in run 26
+as in run 24, and rebuilt again byte for byte in run 29. The grade's
+figures are those of run 29, at its own clocks and limits. Every layout
 figure rests on the abstract SRAM models and the project's own PLL views,
 so each is an estimate.
 
-| Target                                         | Limit                 | Release outline (run 26)        | Compact outline (run 26)        | Check |
-|------------------------------------------------|-----------------------|---------------------------------|---------------------------------|-------|
-| PLL_CONFIG reads the setting that the PLL runs | every case of interface 5.2 | met                       | met                             | bench +test=bypass, in RTL and on both netlists |
-| Setup at SS, func / bypass / shift             | slack >= 0            | +28.3 / +765.1 / +3483.4 ps     | +39.5 / +770.1 / +3484.5 ps     | sign-off slack |
-| Hold at SS, TT and FF, every mode              | slack >= 0            | +2.1 ps (FF)                    | +6.9 ps (FF)                    | sign-off slack |
-| Clock insertion from `u_pll/clk_out`, core     | <= 350 ps             | 342.1 ps (SS), 225.6 ps (FF)    | 338.5 ps (SS), 223.1 ps (FF)    | clock_tree_check |
-| Clock insertion through the control divider    | <= 420 ps             | 300.6 ps (SS), 188.1 ps (FF)    | 319.2 ps (SS), 200.6 ps (FF)    | clock_tree_check |
-| Clock skew, every mode, SRAM clock pins included | <= 80 ps            | 61.3 ps (SS), 46.1 ps (FF)      | 54.1 ps (SS), 41.1 ps (FF)      | clock_tree_check |
-| SLVT share of cells                            | <= 25%                | 10.9%                           | 7.8%                            | slvt_share |
-| Static IR drop, VDD / VSS / VDD_PLL at SS      | <= 2%                 | 0.82% / 0.95% / 0.61%           | 1.56% / 1.39% / 0.61%           | sign-off ir, ir_check |
-| Bump pads inside the die, on every strap of their net under them | every pad | 19 VDD, 19 VSS and 3 PLL pads | 15 VDD, 11 VSS and 3 PLL pads | bump-sites-check, fault bump_pads_past_edge |
-| VDD_PLL only on its bumps and the PLL pins     | no other connection   | met                             | met                             | vddpll_isolation, sign-off lvs |
-| DRC and router markers                         | none beyond stock     | 0 and 0 (96 of 480 windows)     | 0 and 0 (80 of 396 windows)     | sign-off drc, routing |
-| Metal width on M8 and M9                       | <= 2.000 um (kit)     | 0 shapes wider                  | 0 shapes wider                  | supply_width_check |
-| Layout against release 1.1.1                   | the patch alone       | 123 cells added, 0 removed, resized or moved, 182 nets rerouted, M8 to M9 unchanged | 123 cells added, 0 removed, resized or moved, 192 nets rerouted, M8 to M9 unchanged | sign-off frozen |
-| Die area                                       | <= 45,224 um2, compact <= 38,800 um2 | 45,223.7 um2 (232.956 x 194.130 um) | 38,763.4 um2 (215.568 x 179.820 um) | sign-off goals |
-| Figures accepted per clock                     | >= 2.0                | 2.000                           | 2.000                           | bench +test=workload |
-| Lookups per clock                              | >= 1.0                | 1.000                           | 1.000                           | bench +test=workload |
-| Border lookup latency                          | <= 8 cycles           | 5                               | 5                               | bench +test=workload |
-| Starting utilization, aspect                   | 53% (compact 62%), 1.2 : 1 | 53.0% at the floorplan, 1.200 | 61.9% at the floorplan, 1.199 | floorplan, utilization_check |
-| Cells                                          | about 50,000          | 51,514 after synthesis of the patched RTL, 123 added to the layout | 51,514 and 123 | sign-off size, frozen |
-| Power on the workload at SS                    | none set              | 141.7 mW (110.0 mW in macros)   | 141.0 mW (110.0 mW in macros)   | sign-off power |
-| Eight-copy test top, routing and neighbours    | clean, every check met | met, least hold +6.0 ps         | met, least hold +29.4 ps        | make chip-top |
+| Target                                         | Limit                 | Release outline (run 26)        | Compact outline (run 26)        | 1.28 GHz grade (run 29) | Check |
+|------------------------------------------------|-----------------------|---------------------------------|---------------------------------|---------------------------------|-------|
+| Core clock                                     | 1.152 GHz, grade 1.28 GHz | 1.152 GHz (868 ps) | 1.152 GHz (868 ps) | 1.28 GHz (781.25 ps) | sign-off sdc, slack |
+| PLL_CONFIG reads the setting that the PLL runs | every case of interface 5.2 | met                       | met                             | met, at 6.25 and 6.944 ns | bench +test=bypass, in RTL and on both netlists |
+| Setup at SS, func / bypass / shift             | slack >= 0            | +28.3 / +765.1 / +3483.4 ps     | +39.5 / +770.1 / +3484.5 ps     | +6.6 / +658.5 / +3521.8 ps | sign-off slack |
+| Hold at SS, TT and FF, every mode              | slack >= 0            | +2.1 ps (FF)                    | +6.9 ps (FF)                    | +10.4 ps (FF) | sign-off slack |
+| Clock insertion from `u_pll/clk_out`, core     | <= 350 ps             | 342.1 ps (SS), 225.6 ps (FF)    | 338.5 ps (SS), 223.1 ps (FF)    | 338.6 ps (SS), 226.5 ps (FF) | clock_tree_check |
+| Clock insertion through the control divider    | <= 420 ps             | 300.6 ps (SS), 188.1 ps (FF)    | 319.2 ps (SS), 200.6 ps (FF)    | 325.5 ps (SS), 204.8 ps (FF) | clock_tree_check |
+| Clock skew, every mode, SRAM clock pins included | <= 80 ps            | 61.3 ps (SS), 46.1 ps (FF)      | 54.1 ps (SS), 41.1 ps (FF)      | 45.2 ps (SS), 30.4 ps (FF) | clock_tree_check |
+| SLVT share of cells                            | <= 25%                | 10.9%                           | 7.8%                            | 12.7% | slvt_share |
+| Static IR drop, VDD / VSS / VDD_PLL at SS      | <= 2%                 | 0.82% / 0.95% / 0.61%           | 1.56% / 1.39% / 0.61%           | 0.91% / 1.06% / 0.61% | sign-off ir, ir_check |
+| Bump pads inside the die, on every strap of their net under them | every pad | 19 VDD, 19 VSS and 3 PLL pads | 15 VDD, 11 VSS and 3 PLL pads | 19 VDD, 19 VSS and 3 PLL pads | bump-sites-check, fault bump_pads_past_edge |
+| VDD_PLL only on its bumps and the PLL pins     | no other connection   | met                             | met                             | met | vddpll_isolation, sign-off lvs |
+| DRC and router markers                         | none beyond stock     | 0 and 0 (96 of 480 windows)     | 0 and 0 (80 of 396 windows)     | 0 and 0 (96 of 480 windows) | sign-off drc, routing |
+| Metal width on M8 and M9                       | <= 2.000 um (kit)     | 0 shapes wider                  | 0 shapes wider                  | 0 shapes wider | supply_width_check |
+| Layout against release 1.1.1                   | the patch alone       | 123 cells added, 0 removed, resized or moved, 182 nets rerouted, M8 to M9 unchanged | 123 cells added, 0 removed, resized or moved, 192 nets rerouted, M8 to M9 unchanged | against release 1.2.1: ports, pins, pin order, outline and M9 unchanged | sign-off frozen |
+| Die area                                       | <= 45,224 um2, compact <= 38,800 um2 | 45,223.7 um2 (232.956 x 194.130 um) | 38,763.4 um2 (215.568 x 179.820 um) | 45,223.7 um2 (232.956 x 194.130 um) | sign-off goals |
+| Figures accepted per clock                     | >= 2.0                | 2.000                           | 2.000                           | 2.000 | bench +test=workload |
+| Lookups per clock                              | >= 1.0                | 1.000                           | 1.000                           | 1.000 | bench +test=workload |
+| Border lookup latency                          | <= 8 cycles           | 5                               | 5                               | 5 | bench +test=workload |
+| Starting utilization, aspect                   | 53% (compact 62%), 1.2 : 1 | 53.0% at the floorplan, 1.200 | 61.9% at the floorplan, 1.199 | 54.9% in the release outline (band 51 to 55%), 1.200 | floorplan, utilization_check |
+| Cells                                          | about 50,000          | 51,514 after synthesis of the patched RTL, 123 added to the layout | 51,514 and 123 | 52,068 after synthesis at 781.25 ps | sign-off size, frozen |
+| Power on the workload at SS                    | none set              | 141.7 mW (110.0 mW in macros)   | 141.0 mW (110.0 mW in macros)   | 157.4 mW (121.4 mW in macros) | sign-off power |
+| Eight-copy test top, routing and neighbours    | clean, every check met | met, least hold +6.0 ps         | met, least hold +29.4 ps        | met, least hold +19.3 ps | make chip-top |
 
 ## Status
+
+Release 1.3 takes its figures from commit `c8077b0`. On a clean clone of
+that commit with an empty build folder (run 29), `make handoff-sums` and
+`make OUTLINE=compact handoff-sums` rebuilt the GDS, netlist and SPEF of
+release 1.2.1 in both outlines byte for byte. `make GRADE=1280 signoff`
+built the grade from synthesis to its hand-off views, built release
+1.2.1's release outline for the `frozen` check, and ran the whole sign-off
+command with `--record` and every own check, the bench at the release
+reference period included. It ended in SIGNOFF PASS with 30 checks passed.
+Both `handoff-sums` printed the sums and then stopped on a missing report
+folder, which commit `6b5824e` makes; on the same build the target then
+passed.
+`make GRADE=1280 release` then ran the release bars with the grade's 13
+planted faults and its 13 committed views, and ended in SIGNOFF PASS.
+`make GRADE=1280 chip-top` placed eight copies of the grade's views on the
+bump array. `signoff lock` passes, and `tb/pending` holds no row. The
+grade's plan, its three layout attempts and its sign-off stand in runs 27,
+28 and 29.
+
+The changes since release 1.2.1 are listed below. The two outlines, their
+views, the testbench, the model and the bench patch are those of release
+1.2.1.
+
+* A 1.28 GHz grade (`make GRADE=1280`, specification section 17): release
+  1.2's RTL synthesized at 781.25 ps with its own constraints
+  (`constraints/kanpur_sst_1280_*.sdc`), laid out in the release outline
+  with release 1.2.1's pins and M9, and signed off by
+  `signoff/kanpur_sst_1280.toml` against the locked limits of the grade.
+  Its views stand in `handoff/1280/`, and its abstract equals the release
+  outline's byte for byte.
+* Timed at 781.25 ps, release 1.2.1 misses by up to 58.4 ps on 174
+  endpoints in ten families (run 27, `make path-families`). A new synthesis
+  at the grade's clock closed them all without an RTL change. A trial that
+  moved logic in the crossing and lookup units gained nothing and was
+  dropped (run 28).
+* The grade's floorplan takes its pins from the release abstract, and its
+  clock tree splits gate groups down to single registers, which brought
+  the core insertion from 353.1 to 338.6 ps (run 28).
+* `make bench-release-period` runs every bench run of the grade at the
+  release reference period (6.944 ns) on its RTL and its final netlist,
+  as an own check.
+* The integration note gains the grade's section, and the design review
+  the findings G1 to G4 of the grade's plan.
 
 Release 1.2.1 takes the figures of both outlines from commit `9add0a9`.
 On a clean clone of that commit with an empty build folder (run 26), `make
@@ -125,6 +170,20 @@ first synthesis at 53% and 1.2:1 is frozen at 232.956 x 194.130 um
 tools/README.rst.
 
 Known weaknesses are listed here, since no check fails on them.
+
+* The grade's worst setup slack is +6.6 ps at SS, on a way hash of the
+  clip lane (C4 to C5), against +28.3 ps in the release outline. Its worst
+  hold slack is +10.4 ps at FF.
+* The grade's PLL at 1.28 GHz rests on the project's own PLL view, and its
+  power and drop on the abstract SRAM models with the specification's SRAM
+  figures scaled by 1280/1152, so all are estimates.
+* The grade's bench runs at the release reference period start every
+  register at 0 in the simulator, as the sign-off bench build does. The
+  `+test=random_start` run therefore starts from 0 there too.
+* The grade's RTL is release 1.2's, built from the same frozen sources and
+  patches, so no equivalence proof between the two RTLs was run. The
+  grade's netlists are proved against that RTL by the sign-off `equiv` and
+  `rtl` checks and the CI equivalence step.
 
 * The compact outline starts at 62%, while the specification's floorplan
   sets 53% (design review, finding C1). It is a second hand-off of the same
@@ -211,13 +270,13 @@ Known weaknesses are listed here, since no check fails on them.
 | `model/`      | reference model used by the testbench, bit-accurate at the ports |
 | `tb/`         | self-checking top-level testbench (twelve runs) with a check of every carry record at the macro pins, and the list of open items |
 | `views/`      | PLL abstract, Liberty views and simulation model; register-file model |
-| `handoff/`    | committed hand-off views of the release outline (abstract LEF, Liberty models, SDC per mode, chip clock template), and of the compact outline in `handoff/compact/` |
-| `constraints/`| one SDC per mode (func, bypass, shift) and the shared files |
+| `handoff/`    | committed hand-off views of the release outline (abstract LEF, Liberty models, SDC per mode, chip clock template), of the compact outline in `handoff/compact/` and of the 1.28 GHz grade in `handoff/1280/` |
+| `constraints/`| one SDC per mode (func, bypass, shift) and the shared files, and the grade's own (`kanpur_sst_1280_*.sdc`, `crossings_1280.tcl`) |
 | `flow/`       | floorplan, grid, scan, placement, clock tree, routing, ECO and supply scripts, and the functional patch stage |
 | `eco/`        | the RTL and testbench patches of release 1.2 and the rules of its read path, applied by make to a copy of the frozen sources |
 | `scripts/`    | the project's own checks |
 | `tools/`      | tool commands, the synthesis script and tool notes (see tools/README.rst) |
-| `signoff/`    | sign-off configurations of the patched block (`kanpur_sst_readback.toml`, parts in `signoff/readback/`) and of the release 1.1.1 base (`kanpur_sst.toml`, parts in `signoff/outline/`), the shared part and the locked limits |
+| `signoff/`    | sign-off configurations of the patched block (`kanpur_sst_readback.toml`, parts in `signoff/readback/`), of the release 1.1.1 base (`kanpur_sst.toml`, parts in `signoff/outline/`) and of the 1.28 GHz grade (`kanpur_sst_1280.toml`, parts in `signoff/grade/`), the shared parts and the locked limits |
 | `doc/`        | specification, interface, design review, integration note |
 | `runs/`       | run table and records, layout, clock-tree and drop pictures, sign-off figures |
 | `tests/`      | the benches of the scan shift and four-state checks (`scan/`, `xstate/`), and in `cases/` the test inputs written by the project: planted faults and the readback mutants. No test file was taken from elsewhere, so there is no `tests/fixtures/` |
@@ -251,6 +310,9 @@ signs off that base alone.
 | `make timing-excerpts` | the path and clock-offset excerpts of the run records |
 | `make signoff`       | everything from a clean checkout, the hand-off views, then the whole sign-off run and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release`       | the release run of the sign-off command, after `make signoff`, into `build/signoff_release-readback` (`build/signoff_release-compact-readback`) |
+| `make GRADE=1280 ...` | the same targets for the 1.28 GHz grade in `build/kanpur_sst_1280`, from the patched copy of `make GRADE=1280 grade-sources`; `signoff` and `release` also build release 1.2.1's release outline for the `frozen` check |
+| `make GRADE=1280 bench-release-period` | every bench run of the grade at 6.944 ns on its RTL and final netlist (an own check of the grade) |
+| `make path-families` | failing endpoints of each mode and corner grouped by path family, against any mode constraints (`FAMILY_SDC`) |
 | `make ci`            | the test command (below) |
 
 ## Test command
@@ -262,5 +324,7 @@ mutants) on the patched sources, the readback mutants, the four-state reset
 check of the patched RTL and, on the release 1.1.1 base of each outline,
 the flow through placement with its gate, the floorplan and scan check, the
 equivalence step and the early sign-off run, with the scan shift simulation
-of the release outline's placed chains. `.ci/run` calls it on a clean
+of the release outline's placed chains. For the 1.28 GHz grade
+it runs the design, bench and coverage checks at the grade's reference
+period and the grade's flow through placement with the same steps. `.ci/run` calls it on a clean
 clone.
