@@ -37,15 +37,38 @@ endif
 override ECO := none
 endif
 
+# DERIVATIVE=256x128 builds the derivative whose carry table keeps each
+# record in one 256x128 macro: release 1.2's RTL with the carry table and
+# SRAM wrapper of rtl_256x128/, in the release outline, at the release
+# clocks, under its own constraints, build folder and sign-off name.
+DERIVATIVE   ?=
+ifneq ($(DERIVATIVE),)
+ifneq ($(DERIVATIVE),256x128)
+$(error DERIVATIVE is empty or 256x128, not $(DERIVATIVE))
+endif
+ifneq ($(GRADE),)
+$(error GRADE and DERIVATIVE are built one at a time)
+endif
+ifneq ($(OUTLINE)$(ECO),releasereadback)
+ifneq ($(OUTLINE)$(ECO),releasenone)
+$(error DERIVATIVE=$(DERIVATIVE) is built in the release outline from its own sources, not with OUTLINE=$(OUTLINE) ECO=$(ECO))
+endif
+endif
+override ECO := none
+endif
+
+# The grade and the derivative each build under their own suffix.
+VARIANT      := $(GRADE)$(DERIVATIVE)
+
 # Line reference of the chip: 144 MHz, or 160 MHz for the grade
 REFERENCE_MHZ       := $(if $(GRADE),160,144)
 REFERENCE_PERIOD_PS := $(if $(GRADE),6250,6944)
 
 ECO_SUFFIX   := $(if $(filter-out none,$(ECO)),-$(ECO))
-RUN_SUFFIX   := $(OUT_SUFFIX)$(ECO_SUFFIX)$(if $(GRADE),_$(GRADE))
-BASE_NAME    := $(DESIGN)$(OUT_SUFFIX)$(if $(GRADE),_$(GRADE))
+RUN_SUFFIX   := $(OUT_SUFFIX)$(ECO_SUFFIX)$(if $(VARIANT),_$(VARIANT))
+BASE_NAME    := $(DESIGN)$(OUT_SUFFIX)$(if $(VARIANT),_$(VARIANT))
 SIGNOFF_NAME := $(BASE_NAME)$(ECO_SUFFIX)
-SIGNOFF_RUN   = $(SIGNOFF) run signoff/$(DESIGN)$(subst -,_,$(ECO_SUFFIX))$(if $(GRADE),_$(GRADE)).toml -D outline=$(OUTLINE)
+SIGNOFF_RUN   = $(SIGNOFF) run signoff/$(DESIGN)$(subst -,_,$(ECO_SUFFIX))$(if $(VARIANT),_$(VARIANT)).toml -D outline=$(OUTLINE)
 
 BASE_DIR     := build/$(BASE_NAME)
 BUILD_DIR    := build/$(SIGNOFF_NAME)
@@ -85,28 +108,32 @@ PLL_LEF      ?= views/channel_pll.lef
 PLL_LIB_SS   ?= views/channel_pll_ss.lib
 PLL_LIB_FF   ?= views/channel_pll_ff.lib
 
-MACRO_LEFS    := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_128x64.lef $(PLL_LEF)
-MACRO_LIBS_SS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib $(PLL_LIB_SS)
-MACRO_LIBS_FF := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib $(PLL_LIB_FF)
+# The derivative's carry table uses the 256x128 macro.
+TABLE_MACRO  := $(if $(DERIVATIVE),fakeram_256x128,fakeram_256x64)
+
+MACRO_LEFS    := $(LEF_DIR)/$(TABLE_MACRO).lef $(LEF_DIR)/fakeregfile_128x64.lef $(PLL_LEF)
+MACRO_LIBS_SS := $(LIB_DIR)/$(TABLE_MACRO).lib $(LIB_DIR)/fakeregfile_128x64.lib $(PLL_LIB_SS)
+MACRO_LIBS_FF := $(LIB_DIR)/$(TABLE_MACRO).lib $(LIB_DIR)/fakeregfile_128x64.lib $(PLL_LIB_FF)
 
 # ======================================================================
 # Sources and constraints
 # ======================================================================
 
 # The design description lists the sources; the PLL stays a black box
-# from its Liberty view, so its stub is left out. The grade has its own.
-DESIGN_JSON  := $(if $(GRADE),design_$(GRADE).json,design.json)
+# from its Liberty view, so its stub is left out. The grade and the
+# derivative have their own.
+DESIGN_JSON  := $(if $(VARIANT),design_$(VARIANT).json,design.json)
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_RTL    := $(filter-out %/channel_pll.sv,$(RTL_FILES))
 
 # Each mode's constraints are $(SDC_PREFIX)_MODE.sdc.
-SDC_PREFIX   := constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))
+SDC_PREFIX   := constraints/$(DESIGN)$(if $(VARIANT),_$(VARIANT))
 SDC_FUNC     := $(SDC_PREFIX)_func.sdc
 SDC_HELPER_DIR := /opt/signoff
 
 export DESIGN OUTLINE THREADS BUILD_DIR REPORT_DIR PLATFORM_DIR TECH_LEF CELL_LEFS \
        MACRO_LEFS CELL_LIBS_SS MACRO_LIBS_SS CELL_LIBS_FF MACRO_LIBS_FF \
-       SDC_PREFIX SDC_FUNC SDC_HELPER_DIR GRADE REFERENCE_PERIOD_PS
+       SDC_PREFIX SDC_FUNC SDC_HELPER_DIR GRADE DERIVATIVE TABLE_MACRO REFERENCE_PERIOD_PS
 export RTL_FILES := $(SYNTH_RTL)
 export SYNTH_SDC := $(SDC_FUNC)
 
@@ -119,6 +146,9 @@ endif
 export FINAL_DB
 ifneq ($(GRADE),)
 include flow/grade.mk
+endif
+ifneq ($(DERIVATIVE),)
+include flow/derivative.mk
 endif
 
 # ======================================================================
@@ -171,7 +201,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
 	$$(call run_router,flow/$(1).tcl,$(LOG_DIR)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(if $(GRADE),flow/grade_pins.tcl handoff/kanpur_sst.lef)))
+$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(if $(VARIANT),flow/grade_pins.tcl handoff/kanpur_sst.lef)))
 $(eval $(call layout_stage,place,$(BUILD_DIR)/floorplan.odb,flow/place.tcl flow/scan_stitch.tcl))
 # The stages from the clock tree on also read the FF libraries.
 LATE_STAGE_INPUTS := $(PLL_LIB_FF)
@@ -233,7 +263,7 @@ endif
 # an earlier one fails, and the target fails if any of them did.
 OWN_CHECKS := check-floorplan clock_tree_check slvt_share utilization_check ir_check \
               vddpll_isolation supply_width_check bump-sites-check xstate-check scan-shift-check \
-              $(GRADE_CHECKS)
+              $(GRADE_CHECKS) $(DERIVATIVE_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
@@ -261,16 +291,16 @@ endif
 # Continuous integration
 # ======================================================================
 
-.PHONY: ci ci-base ci-compact ci-grade ci-layout function-check
+.PHONY: ci ci-base ci-compact ci-grade ci-derivative ci-layout function-check
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-function-check: $(if $(ECO_SUFFIX),eco-sources) $(if $(GRADE),grade-sources)
+function-check: $(if $(ECO_SUFFIX),eco-sources) $(if $(GRADE),grade-sources) $(if $(DERIVATIVE),derivative-sources)
 	$(SIGNOFF_RUN) --only $(FUNCTION_CHECKS) --out build/signoff_function$(RUN_SUFFIX)
 
 ifeq ($(ECO),none)
 ci-layout: ci-flow equivalence
-	$(SIGNOFF_RUN) --early $(BUILD_DIR)/place.def --out build/signoff_early$(OUT_SUFFIX)$(if $(GRADE),_$(GRADE))
+	$(SIGNOFF_RUN) --early $(BUILD_DIR)/place.def --out build/signoff_early$(OUT_SUFFIX)$(if $(VARIANT),_$(VARIANT))
 else
 ci-layout:
 	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory ECO=none ci-layout
@@ -294,7 +324,14 @@ ci-grade:
 	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory GRADE=1280 \
 	  FUNCTION_CHECKS=design,bench,coverage function-check ci-layout
 
-ci: function-check $(if $(ECO_SUFFIX),readback-mutants) xstate-check ci-base ci-grade
+# The derivative changes the carry table and adds the 256x128 wrapper, so
+# CI runs its bench with the record check, its coverage, the mutants of
+# those two units and its flow through placement.
+ci-derivative:
+	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory DERIVATIVE=256x128 \
+	  FUNCTION_CHECKS=design,bench,coverage function-check ci-layout
+
+ci: function-check $(if $(ECO_SUFFIX),readback-mutants) xstate-check ci-base ci-grade ci-derivative
 include scripts/checks_power.mk
 include flow/handoff.mk
 include flow/images.mk

@@ -30,7 +30,7 @@ signoff: handoff
 
 PLL_LIB_TT      ?= views/channel_pll_tt.lib
 CELL_LIBS_TT    := $(call cell_libs,LVT RVT SLVT,TT)
-MACRO_LIBS_TT   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib $(PLL_LIB_TT)
+MACRO_LIBS_TT   := $(LIB_DIR)/$(TABLE_MACRO).lib $(LIB_DIR)/fakeregfile_128x64.lib $(PLL_LIB_TT)
 
 export HANDOFF_DIR CELL_LIBS_TT MACRO_LIBS_TT MODEL_SPEF_DIR
 
@@ -145,7 +145,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
 # for the 1.28 GHz grade, and the release run compares each with this
 # build. The chip clock template serves all three. It is written by hand
 # in handoff/ and only copied into the build.
-COMMITTED_DIR   := handoff$(if $(OUT_SUFFIX),/$(OUTLINE))$(if $(GRADE),/$(GRADE))
+COMMITTED_DIR   := handoff$(if $(OUT_SUFFIX),/$(OUTLINE))$(if $(VARIANT),/$(VARIANT))
 GENERATED_VIEWS := $(DESIGN).lef $(foreach name,$(MODEL_NAMES),$(name).lib) \
                    $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
 BUILD_PRODUCTS  := $(DESIGN).gds $(DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef)

@@ -2,8 +2,8 @@
 # kanpur_sst.toml : sign-off configuration of the flat block
 # ----------------------------------------------------------------------
 
-include  = ["signoff/kanpur_sst.limits.toml", "signoff/kanpur_sst.common.toml", "signoff/modes.toml",
-            "signoff/outline/$outline.toml", "signoff/outline/${outline}_grid.toml"]
+include  = ["signoff/kanpur_sst.limits.toml", "signoff/kanpur_sst.common.toml", "signoff/table_256x64.toml",
+            "signoff/modes.toml", "signoff/outline/$outline.toml", "signoff/outline/${outline}_grid.toml"]
 design   = "design.json"
 patience = 3
 

@@ -2,7 +2,7 @@
 # kanpur_sst_1280.toml : sign-off of the 1.28 GHz grade
 # ----------------------------------------------------------------------
 
-include  = ["signoff/kanpur_sst_1280.limits.toml", "signoff/kanpur_sst.common.toml",
+include  = ["signoff/kanpur_sst_1280.limits.toml", "signoff/kanpur_sst.common.toml", "signoff/table_256x64.toml",
             "signoff/grade/modes_1280.toml", "signoff/grade/files_1280.toml",
             "signoff/grade/faults_1280.toml", "signoff/outline/release_grid.toml"]
 name     = "kanpur_sst_1280"

@@ -2,8 +2,8 @@
 # kanpur_sst_readback.toml : sign-off of the PLL_CONFIG readback patch
 # ----------------------------------------------------------------------
 
-include  = ["signoff/kanpur_sst.limits.toml", "signoff/kanpur_sst.common.toml", "signoff/modes.toml",
-            "signoff/readback/$outline.toml", "signoff/outline/${outline}_grid.toml"]
+include  = ["signoff/kanpur_sst.limits.toml", "signoff/kanpur_sst.common.toml", "signoff/table_256x64.toml",
+            "signoff/modes.toml", "signoff/readback/$outline.toml", "signoff/outline/${outline}_grid.toml"]
 patience = 3
 
 # Release 1.2 is the routed block of release 1.1.1 with the patch of

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------
+# derivative.mk : sources of the derivative with 256x128 carry macros
+#                 (DERIVATIVE=256x128)
+# ----------------------------------------------------------------------
+
+# The derivative implements release 1.2's RTL, the frozen sources with
+# the patches of eco/readback_*, applied to a copy in the build folder,
+# but for the carry table and the 256x128 wrapper of rtl_256x128/, which
+# the copy takes unchanged. Its design description names the copy. Its
+# bench is the locked testbench with the same bench patch; the record
+# check reaches the 256x128 macros through the bind of tb_256x128/.
+DERIVATIVE_SOURCE_DIR := $(BUILD_DIR)/src
+DERIVATIVE_PATCHES    := $(sort $(wildcard eco/readback_*.patch))
+DERIVATIVE_SOURCES    := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f model/*.sv rtl_256x128/*.sv))
+
+$(DERIVATIVE_SOURCE_DIR).sum: FORCE
+	$(call stamp,$@,$(DERIVATIVE_SOURCES) $(DERIVATIVE_PATCHES) flow/eco_sources.py,$(DERIVATIVE))
+
+$(DERIVATIVE_SOURCE_DIR)/design.json: $(DERIVATIVE_SOURCE_DIR).sum
+	python3 flow/eco_sources.py --out $(DERIVATIVE_SOURCE_DIR) --patches $(DERIVATIVE_PATCHES) -- $(DERIVATIVE_SOURCES)
+
+.PHONY: derivative-sources
+derivative-sources: $(DERIVATIVE_SOURCE_DIR)/design.json
+
+$(BUILD_DIR)/synth.sum: $(DERIVATIVE_SOURCE_DIR)/design.json
+
+# ======================================================================
+# Release 1.2.1 layout
+# ======================================================================
+
+# The frozen check compares the derivative with release 1.2.1's layout
+# of the release outline, which its own make builds in the same run.
+.PHONY: release-layout
+release-layout:
+	env -u RTL_FILES -u SDC_PREFIX -u SDC_FUNC -u FINAL_DB -u MODEL_SPEF_DIR -u REFERENCE_PERIOD_PS \
+	  -u MACRO_LEFS -u MACRO_LIBS_SS -u MACRO_LIBS_FF -u TABLE_MACRO \
+	  $(MAKE) --no-print-directory DERIVATIVE= ECO=readback OUTLINE=release finish
+
+signoff release: release-layout
