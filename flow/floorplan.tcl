@@ -178,8 +178,8 @@ foreach inst [$block getInsts] {
   }
 }
 set table [lsort -dictionary $table]
-if {[llength $table] != 16} {
-  error "expected 16 carry table macros, found [llength $table]"
+if {[llength $table] != $table_macros} {
+  error "expected $table_macros carry table macros, found [llength $table]"
 }
 
 set macro_width  [expr {[[[$block findInst [lindex $table 0]] getMaster] getWidth] / 1e3}]
@@ -194,7 +194,7 @@ set column_x [linsert $column_x 0 $x]
 set column_top [lrepeat 4 $core_top]
 set index 0
 foreach name $table {
-  set column      [expr {$index / 4}]
+  set column      [expr {$index / ($table_macros / 4)}]
   set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
   set bottom [place_below $name [lindex $column_x $column] [lindex $column_top $column] $orientation]
   lset column_top $column [expr {$bottom - $macro_stack_gap}]
@@ -267,7 +267,7 @@ set_io_pin_constraint -pin_names [get_ports {axi_* *_rst_n}] \
 set_io_pin_constraint -pin_names [get_ports {scan_*}] \
   -region [edge_range bottom $south_mid [expr {$die_width - 2.0}]]
 
-if {$grade eq ""} {
+if {$variant eq ""} {
   place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 } else {
   source [file join $flow_dir grade_pins.tcl]

@@ -2,9 +2,10 @@
 # grade_pins.tcl : signal pins of the release outline's abstract
 # ----------------------------------------------------------------------
 
-# The 1.28 GHz grade stands on release 1.2.1's site, so every signal pin
-# takes the layer, centre and size that the release outline's abstract
-# gives it, in place of the pin placer's choice.
+# The 1.28 GHz grade and the 256x128 derivative stand on release 1.2.1's
+# site, so every signal pin takes the layer, centre and size that the
+# release outline's abstract gives it, in place of the pin placer's
+# choice.
 set pin_source handoff/kanpur_sst.lef
 
 set handle [open $pin_source]

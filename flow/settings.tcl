@@ -33,11 +33,13 @@ switch -- $outline {
 }
 
 # A netlist must fit its frozen outline at the starting utilization. The
-# 1.28 GHz grade keeps the release outline by definition, so its netlist,
-# synthesized for the faster clock, need only fit within the band that
-# the utilization check allows (two points above the start).
-set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
-set frozen_fit_utilization [expr {$grade eq "" ? $core_utilization : $core_utilization + 0.02}]
+# 1.28 GHz grade and the 256x128 derivative keep the release outline by
+# definition, so their netlists need only fit within the band that the
+# utilization check allows (two points above the start).
+set grade      [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set derivative [expr {[info exists ::env(DERIVATIVE)] ? $::env(DERIVATIVE) : ""}]
+set variant    $grade$derivative
+set frozen_fit_utilization [expr {$variant eq "" ? $core_utilization : $core_utilization + 0.02}]
 
 # ======================================================================
 # Macros
@@ -57,10 +59,18 @@ set buffer_master       fakeregfile_128x64
 set buffer_west_gap     10.8
 
 set table_master        fakeram_256x64
+set table_macros        16
 set table_channel       12.0
 set table_strip         21.6
 set table_east_gap      10.8
 set macro_row_halo      2.0
+
+# The derivative keeps a whole record in one 256x128 macro, twice as tall,
+# so each column holds two macros in place of four.
+if {$derivative ne ""} {
+  set table_master      fakeram_256x128
+  set table_macros      8
+}
 
 # Stacked macros stand two M4 pitches apart. Abutted, the lowest pin of
 # the upper macro lies 48 nm from the lower macro's M4 blockage, inside

@@ -40,11 +40,12 @@ set target_keepout     {M1 M2 M3 M4 M5}
 set target_channel     10.0
 set target_chains      32
 set target_top_layer   M7
+set target_macros      [expr {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne "" ? 12 : 20}]
 set tolerance          0.1
 
 proc check_all {} {
   global target_utilization target_die_area target_aspect target_min_height target_halo \
-         target_keepout target_channel target_chains target_top_layer tolerance
+         target_keepout target_channel target_chains target_top_layer target_macros tolerance
 
   # ====================================================================
   # Flow settings
@@ -182,7 +183,7 @@ proc check_all {} {
       lappend macros $inst
     }
   }
-  result [expr {[llength $macros] == 20}] macro.count [llength $macros]
+  result [expr {[llength $macros] == $target_macros}] macro.count [llength $macros]
 
   foreach inst $macros {
     set name   [$inst getName]
