@@ -37,3 +37,13 @@ release-layout:
 	  $(MAKE) --no-print-directory DERIVATIVE= ECO=readback OUTLINE=release finish
 
 signoff release: release-layout
+
+# ======================================================================
+# Own checks of the derivative
+# ======================================================================
+
+# The carry table is proved against release 1.2's with each macro cut
+# out; the bench covers the macro itself.
+DERIVATIVE_CHECKS := carry-table-proof
+
+include tools/carry_table_proof.mk
