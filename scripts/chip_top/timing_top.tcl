@@ -10,6 +10,19 @@ set copies  8
 set name    timing_${view}_${mode}_[string tolower $corner]
 file mkdir $out_dir
 
+# Cell and reference period of each copy. A mixed top takes a second
+# version, renamed, in the copies of SECOND_COPIES.
+set second_copies [expr {[info exists ::env(SECOND_COPIES)] ? $::env(SECOND_COPIES) : {}}]
+for {set copy 0} {$copy < $copies} {incr copy} {
+  if {$copy in $second_copies} {
+    set cell($copy)   $::env(SECOND_CELL)
+    set period($copy) $::env(SECOND_PERIOD_PS)
+  } else {
+    set cell($copy)   kanpur_sst
+    set period($copy) $::env(REFERENCE_PERIOD_PS)
+  }
+}
+
 # ======================================================================
 # Netlist
 # ======================================================================
@@ -32,7 +45,7 @@ for {set copy 0} {$copy < $copies} {incr copy} {
   lappend lines "  wire front_d_$copy, raster_q_$copy, bridge_d_$copy, bridge_q_$copy;"
   lappend lines "  wire \[127:0\] trap_in0_data_$copy;" "  wire \[127:0\] trap_out0_data_$copy;"
   lappend lines "  wire \[31:0\] axi_wdata_$copy;" "  wire \[31:0\] axi_rdata_$copy;"
-  lappend lines "  kanpur_sst u_sst$copy (.pll_ref_clk(pll_ref_clk_$copy), .scan_clk(scan_clk_$copy),"
+  lappend lines "  $cell($copy) u_sst$copy (.pll_ref_clk(pll_ref_clk_$copy), .scan_clk(scan_clk_$copy),"
   lappend lines "    .pll_bypass(pll_bypass_$copy), .scan_mode(scan_mode_$copy), .scan_en(scan_en_$copy),"
   lappend lines "    .trap_in_clk(trap_in_clk_$copy), .trap_out_clk(trap_out_clk_$copy), .axi_clk(axi_clk_$copy),"
   lappend lines "    .trap_in0_data(trap_in0_data_$copy), .trap_out0_data(trap_out0_data_$copy),"
@@ -58,22 +71,49 @@ foreach lib $::env(CELL_LIBS_$corner) {
 if {$view eq "model"} {
   set model [expr {$mode eq "func" ? "kanpur_sst_[string tolower $corner]" : "kanpur_sst_${mode}_[string tolower $corner]"}]
   read_liberty $::env(HANDOFF_DIR)/$model.lib
+  if {[llength $second_copies]} {
+    read_liberty $::env(SECOND_MODEL_DIR)/$model.lib
+  }
   read_verilog $netlist
   link_design timing_top
 } else {
   # The flat copies read the PLL view in phase, as the functional model
   # was written, so that both count from pll_ref_clk alike.
-  foreach lib $::env(MACRO_LIBS_$corner) {
+  set macro_libs $::env(MACRO_LIBS_$corner)
+  if {[llength $second_copies]} {
+    lappend macro_libs {*}$::env(SECOND_MACRO_LIBS_$corner)
+  }
+  set macros {}
+  set read_libs {}
+  foreach lib $macro_libs {
     if {[string match *channel_pll* [file tail $lib]]} {
-      set lib $::env(HANDOFF_DIR)/work/[file rootname [file tail $lib]]_in_phase.lib
+      set in_phase [file rootname [file tail $lib]]_in_phase.lib
+      set lib $::env(HANDOFF_DIR)/work/$in_phase
+      # Both versions bind one PLL cell, so their in-phase views must
+      # be the same file content.
+      if {[llength $second_copies]} {
+        set second_lib $::env(SECOND_HANDOFF_DIR)/work/$in_phase
+        if {[catch {exec cmp -s $lib $second_lib}]} {
+          error "timing_top: $lib and $second_lib differ"
+        }
+      }
+    } else {
+      lappend macros [file rootname [file tail $lib]]
     }
-    read_liberty $lib
+    if {$lib ni $read_libs} {
+      read_liberty $lib
+      lappend read_libs $lib
+    }
   }
   read_verilog $::env(BLOCK_NETLIST)
+  if {[llength $second_copies]} {
+    read_verilog $::env(SECOND_NETLIST)
+  }
   read_verilog $netlist
   link_design -hier timing_top
   for {set copy 0} {$copy < $copies} {incr copy} {
-    read_spef -path u_sst$copy $::env(MODEL_SPEF_DIR)/$corner.spef
+    set spef_dir [expr {$copy in $second_copies ? $::env(SECOND_SPEF_DIR) : $::env(MODEL_SPEF_DIR)}]
+    read_spef -path u_sst$copy $spef_dir/$corner.spef
   }
 }
 
@@ -82,7 +122,7 @@ if {$view eq "model"} {
 # ======================================================================
 
 for {set copy 0} {$copy < $copies} {incr copy} {
-  create_clock -name line_reference_$copy -period $::env(REFERENCE_PERIOD_PS) [get_ports pll_ref_clk_$copy]
+  create_clock -name line_reference_$copy -period $period($copy) [get_ports pll_ref_clk_$copy]
   create_clock -name scan_$copy -period 10000 [get_ports scan_clk_$copy]
 }
 set_propagated_clock [all_clocks]
@@ -141,7 +181,7 @@ if {$view eq "model"} {
   set_propagated_clock [all_clocks]
   set_clock_uncertainty -setup 26 [all_clocks]
   set_clock_uncertainty -hold  8  [all_clocks]
-  foreach macro {fakeram_256x64 fakeregfile_128x64} {
+  foreach macro [lsort -unique $macros] {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
   }
@@ -182,6 +222,9 @@ proc neighbour_path {from to check register launching} {
 set results {}
 set report [open $out_dir/$name.rpt w]
 puts $report "# timing top, $view view, $mode mode, corner $corner, ps"
+if {[llength $second_copies]} {
+  puts $report "# copies $second_copies: $::env(SECOND_CELL), at $::env(SECOND_PERIOD_PS) ps"
+}
 for {set copy 0} {$copy < $copies} {incr copy} {
   set block u_sst$copy
   foreach {pin way from to register} [list \
@@ -194,7 +237,7 @@ for {set copy 0} {$copy < $copies} {incr copy} {
     set to   [list [expr {$view eq "flat" && $launching ? "-through" : "-to"}] $to]
     lassign [neighbour_path $from $to max $register $launching] setup setup_share setup_text
     lassign [neighbour_path $from $to min $register $launching] hold hold_share hold_text
-    if {$copy == 0} {
+    if {$copy == 0 || $copy == [lindex $second_copies 0]} {
       puts $report "\n$setup_text\n$hold_text"
     }
     dict set results $copy $pin [list $way $setup $setup_share $hold $hold_share]
