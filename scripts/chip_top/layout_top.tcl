@@ -5,6 +5,10 @@
 set top_dir   $::env(CHIP_TOP_DIR)
 set block_lef $::env(CHIP_TOP_LEF)
 
+# A mixed top places a second version of the block, under a cell name of
+# its own, in the copies of CHIP_TOP_SECOND_COPIES.
+set second_copies [expr {[info exists ::env(CHIP_TOP_SECOND_COPIES)] ? $::env(CHIP_TOP_SECOND_COPIES) : {}}]
+
 # ======================================================================
 # Arrangement
 # ======================================================================
@@ -56,12 +60,27 @@ foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
 read_lef $block_lef
+if {[llength $second_copies]} {
+  read_lef $::env(CHIP_TOP_SECOND_LEF)
+}
 
 set db     [ord::get_db]
 set tech   [$db getTech]
 set dbu    [$tech getDbUnitsPerMicron]
 set master [$db findMaster $block_master]
 set block  [odb::dbBlock_create [odb::dbChip_create $db] chip_top]
+
+# Both versions must stand on the same copy pitch and bump array.
+set second_master $master
+if {[llength $second_copies]} {
+  set second_master [$db findMaster $::env(CHIP_TOP_SECOND_CELL)]
+  if {$second_master eq "NULL"} {
+    error "layout_top: no cell $::env(CHIP_TOP_SECOND_CELL) in $::env(CHIP_TOP_SECOND_LEF)"
+  }
+  if {[$second_master getWidth] != [$master getWidth] || [$second_master getHeight] != [$master getHeight]} {
+    error "layout_top: [$second_master getName] and $block_master differ in size"
+  }
+}
 
 proc dbu {microns} {
   global dbu
@@ -121,12 +140,16 @@ set_routing_layers -signal $signal_layers
 set copies {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set copy [odb::dbInst_create $block $master "channel[llength $copies]"]
+    set copy_master [expr {[llength $copies] in $second_copies ? $second_master : $master}]
+    set copy [odb::dbInst_create $block $copy_master "channel[llength $copies]"]
     $copy setOrigin [expr {$first_x + $column * $pitch_x}] [expr {$first_y + $row * $pitch_y}]
     $copy setOrient R0
     $copy setPlacementStatus FIRM
     lappend copies $copy
   }
+}
+if {[llength $second_copies]} {
+  puts "layout_top: copies $second_copies are [$second_master getName], the others $block_master"
 }
 
 # ======================================================================
@@ -310,18 +333,26 @@ proc add_vias {net rect} {
 set vdd [supply_net VDD POWER]
 set vss [supply_net VSS GROUND]
 
-# Pads of the block's own drop model, in its coordinates
-set model_pads {}
-set handle [open $block_pads]
-foreach line [split [read $handle] "\n"] {
-  if {[llength $line] == 7} {
-    lassign $line net role straps x1 y1 x2 y2
-    lappend model_pads [list $net $role $straps [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+# Pads of each version's own drop model, in its coordinates
+proc read_pads {path} {
+  set pads {}
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 7} {
+      lassign $line net role straps x1 y1 x2 y2
+      lappend pads [list $net $role $straps [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+    }
   }
+  close $handle
+  if {[llength $pads] == 0} {
+    error "layout_top: no pads in $path"
+  }
+  return $pads
 }
-close $handle
-if {[llength $model_pads] == 0} {
-  error "layout_top: no pads in $block_pads"
+
+dict set model_pads $block_master [read_pads $block_pads]
+if {[llength $second_copies]} {
+  dict set model_pads [$second_master getName] [read_pads $::env(CHIP_TOP_SECOND_PADS)]
 }
 
 # Each copy gets a net and two pads of its own for VDD_PLL, and one
@@ -333,7 +364,7 @@ foreach copy $copies {
   [$copy findITerm VDD] connect $vdd
   [$copy findITerm VSS] connect $vss
   lassign [$copy getOrigin] origin_x origin_y
-  foreach pad $model_pads {
+  foreach pad [dict get $model_pads [[$copy getMaster] getName]] {
     lassign $pad net role straps x1 y1 x2 y2
     if {$role eq "core"} {
       continue
@@ -376,7 +407,7 @@ foreach net [list $vdd $vss] offset [list {0 0} [lmap value $vss_offset {dbu $va
         }
         lassign [$copy getOrigin] copy_x copy_y
         set model ""
-        foreach pad $model_pads {
+        foreach pad [dict get $model_pads [[$copy getMaster] getName]] {
           lassign $pad name role straps x1 y1 x2 y2
           if {$name eq [$net getName] && $role eq "core" \
                 && abs($copy_x + ($x1 + $x2) / 2 - $x) <= $tolerance \
@@ -394,15 +425,18 @@ foreach net [list $vdd $vss] offset [list {0 0} [lmap value $vss_offset {dbu $va
     }
   }
 }
-set model_core [llength [lsearch -all -index 1 $model_pads core]]
 set placed_copies 0
+set core_counts {}
 foreach copy $copies {
-  if {[dict exists $matched [$copy getName]] && [dict get $matched [$copy getName]] == $model_core} {
+  set copy_core [llength [lsearch -all -index 1 [dict get $model_pads [[$copy getMaster] getName]] core]]
+  lappend core_counts $copy_core
+  if {[dict exists $matched [$copy getName]] && [dict get $matched [$copy getName]] == $copy_core} {
     incr placed_copies
   } else {
     incr unmatched
   }
 }
+set model_core [join [lsort -unique -integer $core_counts] /]
 puts "layout_top: chip array from ([microns $grid_x0], [microns $grid_y0]), copies [microns $pitch_x] x [microns $pitch_y] um apart,\
  $crossing pads across a copy edge, $left_to_pll sites left to the PLL, $placed_copies of [llength $copies] copies with all $model_core model pads"
 if {$crossing > 0 || $unmatched > 0} {
