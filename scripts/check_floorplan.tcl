@@ -40,12 +40,15 @@ set target_keepout     {M1 M2 M3 M4 M5}
 set target_channel     10.0
 set target_chains      32
 set target_top_layer   M7
-set target_macros      [expr {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne "" ? 12 : 20}]
+set target_derivative  [expr {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""}]
+set target_macros      [expr {$target_derivative ? 12 : 20}]
+set target_table_orientations [expr {$target_derivative ? {MY MY R0 R0} : {MY R0 MY R0}}]
 set tolerance          0.1
 
 proc check_all {} {
   global target_utilization target_die_area target_aspect target_min_height target_halo \
-         target_keepout target_channel target_chains target_top_layer target_macros tolerance
+         target_keepout target_channel target_chains target_top_layer target_macros \
+         target_table_orientations tolerance
 
   # ====================================================================
   # Flow settings
@@ -219,7 +222,9 @@ proc check_all {} {
     result $flush macro.flush $name
   }
 
-  # Pin channels: a mirrored column faces the unmirrored column east of it.
+  # Pin channels: in the release a mirrored column faces the unmirrored
+# column east of it. The derivative's inner columns face the strip between
+# the sets, and the outer ones the back of the inner ones.
   set columns [dict create]
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq $table_master} {
@@ -232,12 +237,15 @@ proc check_all {} {
     [format "west column at %.3f um" [um [lindex $column_x 0]]]
   foreach {west east} $column_x {
     set west_inst [lindex [dict get $columns $west] 0]
-    set east_inst [lindex [dict get $columns $east] 0]
     set channel [um [expr {$east - [[$west_inst getBBox] xMax]}]]
-    result [expr {[$west_inst getOrient] eq "MY" && [$east_inst getOrient] eq "R0"}] \
-      table.facing "[$west_inst getOrient] and [$east_inst getOrient]"
     result [expr {$channel >= $target_channel}] table.channel [format "%.3f um" $channel]
   }
+  set orientations {}
+  foreach x $column_x {
+    lappend orientations [join [lsort -unique [lmap inst [dict get $columns $x] {$inst getOrient}]] /]
+  }
+  result [expr {$orientations eq $target_table_orientations}] table.facing \
+    "$orientations, expected $target_table_orientations"
 
   # ====================================================================
   # Pins
