@@ -23,6 +23,18 @@ name    = "bench_record_y_bottom"
 patch   = "tests/cases/faults/record_y_bottom.patch"
 build   = "make DERIVATIVE=256x128 derivative-sources"
 fails   = "bench"
+says    = "y_bottom is 'h"
+release = true
+
+# The wrapper stores the two words of each record in each other's places
+# and swaps them back on reading, so every read is right and no port
+# differs. Only the record check at the 256x128 macros sees the words.
+[[fault]]
+name    = "bench_words_swapped_256x128"
+patch   = "tests/cases/faults/words_swapped_256x128.patch"
+build   = "make DERIVATIVE=256x128 derivative-sources"
+fails   = "bench"
+says    = "tag is 'h"
 release = true
 
 # The patched testbench on the frozen RTL of release 1.1.1 must fail,
