@@ -23,7 +23,8 @@ module carry_record_check_256x128 (
   // u_seam_unit.u_carry_table.u_set1_way2.u_macro, or an empty string
   function automatic string set_way_of(string path);
     for (int i = 0; i + 9 <= path.len(); i++)
-      if (path.substr(i, i + 2) == "set" && path.substr(i + 4, i + 7) == "_way")
+      if (path.substr(i, i + 2) == "set" && path.substr(i + 4, i + 7) == "_way" &&
+          digit_at(path, i + 3) >= 0 && digit_at(path, i + 8) >= 0)
         return path.substr(i, i + 8);
     return "";
   endfunction
@@ -31,13 +32,8 @@ module carry_record_check_256x128 (
   // One macro holds both words of its way, so it is registered under the
   // names of the two 256x64 macros that it replaces.
   initial begin
-    string name;
-    int    set_low;
-    int    way_low;
-    name = set_way_of($sformatf("%m"));
-    if (name == "" ||
-        !macro_place({name, "_high"}, set, way, high) ||
-        !macro_place({name, "_low"}, set_low, way_low, low)) begin
+    if (!macro_place({set_way_of($sformatf("%m")), "_high"}, set, way, high) ||
+        !macro_place({set_way_of($sformatf("%m")), "_low"}, set, way, low)) begin
       set = -1;
       record_failure($sformatf("no carry table set and way in the instance name %m"));
     end
