@@ -38,8 +38,7 @@ release-layout:
 
 signoff release: release-layout
 
-# ======================================================================
-# Own checks of the derivative
+# ===============================================================# Own checks of the derivative
 # ======================================================================
 
 # The carry table is proved against release 1.2's with each macro cut
@@ -47,3 +46,5 @@ signoff release: release-layout
 DERIVATIVE_CHECKS := carry-table-proof
 
 include tools/carry_table_proof.mk
+=======
+include scripts/derivative_mutants.mk

@@ -312,6 +312,7 @@ signs off that base alone.
 | `make release`       | the release run of the sign-off command, after `make signoff`, into `build/signoff_release-readback` (`build/signoff_release-compact-readback`) |
 | `make GRADE=1280 ...` | the same targets for the 1.28 GHz grade in `build/kanpur_sst_1280`, from the patched copy of `make GRADE=1280 grade-sources`; `signoff` and `release` also build release 1.2.1's release outline for the `frozen` check |
 | `make GRADE=1280 bench-release-period` | every bench run of the grade at 6.944 ns on its RTL and final netlist (an own check of the grade) |
+| `make DERIVATIVE=256x128 derivative-mutants` | the mutants of `tests/cases/mutants/derivative/` in the derivative's carry table and 256x128 wrapper, each against every bench run with the record check bound |
 | `make path-families` | failing endpoints of each mode and corner grouped by path family, against any mode constraints (`FAMILY_SDC`) |
 | `make ci`            | the test command (below) |
 
