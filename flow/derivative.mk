@@ -38,7 +38,8 @@ release-layout:
 
 signoff release: release-layout
 
-# ===============================================================# Own checks of the derivative
+# ======================================================================
+# Own checks of the derivative
 # ======================================================================
 
 # The carry table is proved against release 1.2's with each macro cut
@@ -46,5 +47,4 @@ signoff release: release-layout
 DERIVATIVE_CHECKS := carry-table-proof
 
 include tools/carry_table_proof.mk
-=======
 include scripts/derivative_mutants.mk
