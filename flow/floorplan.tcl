@@ -194,7 +194,7 @@ set column_x [linsert $column_x 0 $x]
 set column_top [lrepeat 4 $core_top]
 set index 0
 foreach name $table {
-  set column      [lindex $table_columns [expr {$index / ($table_macros / 4)}]]
+  set column      [expr {$index / ($table_macros / 4)}]
   set orientation [lindex $table_orientations $column]
   set bottom [place_below $name [lindex $column_x $column] [lindex $column_top $column] $orientation]
   lset column_top $column [expr {$bottom - $macro_stack_gap}]

@@ -61,7 +61,6 @@ set buffer_west_gap     10.8
 set table_master        fakeram_256x64
 set table_macros        16
 set table_orientations  {MY R0 MY R0}
-set table_columns       {0 1 2 3}
 set table_channel       12.0
 set table_strip         21.6
 set table_east_gap      10.8
@@ -70,13 +69,11 @@ set macro_row_halo      2.0
 # The derivative keeps a whole record in one 256x128 macro, twice as tall,
 # so each column holds two macros in place of four. Its inner columns turn
 # their pins to the strip, where every lookup read ends, so that only the
-# outer columns' reads cross a macro. Set 1 is the mirror image of set 0,
-# because each read bit selects between the same way of both sets.
+# outer columns' reads cross a macro.
 if {$derivative ne ""} {
   set table_master       fakeram_256x128
   set table_macros       8
   set table_orientations {MY MY R0 R0}
-  set table_columns      {0 1 3 2}
 }
 
 # Stacked macros stand two M4 pitches apart. Abutted, the lowest pin of
