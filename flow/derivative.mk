@@ -48,3 +48,7 @@ DERIVATIVE_CHECKS := carry-table-proof
 
 include tools/carry_table_proof.mk
 include scripts/derivative_mutants.mk
+
+# CI builds the derivative through placement with ci-layout, and takes
+# the proof and the mutants of the two changed units with it.
+ci-layout: carry-table-proof derivative-mutants
