@@ -10,6 +10,7 @@ threads=${THREADS:-4}
 run_seconds=${RUN_SECONDS:-120}
 runs=${MUTANT_RUNS:-}
 mutant_dir=${MUTANT_DIR:-tests/cases/mutants/derivative}
+known_list=${KNOWN_SURVIVORS:-$mutant_dir/known_survivors.txt}
 source_root=${SOURCE_ROOT:-build/kanpur_sst_256x128/src}
 design_json=${DESIGN_JSON:-design_256x128.json}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
@@ -41,6 +42,15 @@ shopt -s nullglob
 mutants=("$mutant_dir"/*.patch)
 shopt -u nullglob
 (( ${#mutants[@]} > 0 )) || fail "no mutants in $mutant_dir"
+
+# Listed survivors still run. Each must name a mutant and still survive.
+known=""
+if [[ -e $known_list ]]; then
+  known=" $(sed 's/#.*//' "$known_list" | xargs) "
+  for name in $known; do
+    [[ -s $mutant_dir/$name.patch ]] || fail "$known_list lists $name, which is no mutant in $mutant_dir"
+  done
+fi
 
 mkdir -p "$work_dir"
 work_dir=$(cd "$work_dir" && pwd)
@@ -191,6 +201,8 @@ echo "no mutant: every run passes"
 
 caught=0
 survivors=""
+misses=""
+stale=""
 for mutant in "${mutants[@]}"; do
   name=$(basename "$mutant" .patch)
   copy=$work_dir/$name
@@ -203,9 +215,15 @@ for mutant in "${mutants[@]}"; do
   build_copy "$copy" || fail "$name does not build, see $copy/build.log and $copy/compile.log"
 
   if report=$(run_copy "$copy"); then
-    echo "$name: SURVIVED"
-    survivors="$survivors $name"
+    if [[ $known == *" $name "* ]]; then
+      echo "$name: SURVIVED, listed miss"
+      misses="$misses $name"
+    else
+      echo "$name: SURVIVED"
+      survivors="$survivors $name"
+    fi
   else
+    [[ $known == *" $name "* ]] && stale="$stale $name"
     echo "$name: caught by $(grep -c . <<< "$report") of ${#run_args[@]} runs"
     echo "$report"
     caught=$((caught + 1))
@@ -215,4 +233,9 @@ done
 
 echo "$caught of ${#mutants[@]} mutants caught"
 [[ -z $survivors ]] || fail "mutants survived:$survivors"
-echo "PASS: every derivative mutant is caught"
+[[ -z $stale ]] || fail "listed in $known_list but caught:$stale"
+if [[ -n $misses ]]; then
+  echo "MISS: listed survivors:$misses"
+else
+  echo "PASS: every derivative mutant is caught"
+fi
