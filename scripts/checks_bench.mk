@@ -4,7 +4,7 @@
 
 CHECKS_BENCH_DIR ?= $(BUILD_DIR)/checks_bench
 BENCH_DESIGN     ?= $(DESIGN_JSON)
-BENCH_MACROS     ?= signoff/kanpur_sst.common.toml
+BENCH_MACROS     ?= signoff/kanpur_sst.common.toml signoff/table_256x64.toml
 BENCH_NETLIST    ?= $(BUILD_DIR)/final.v
 BENCH_PERIOD_NS  ?= 6.944
 BENCH_SECONDS    ?= 600
