@@ -46,8 +46,16 @@ signoff release: release-layout
 # out; the bench covers the macro itself.
 DERIVATIVE_CHECKS := carry-table-proof
 
+# The planted record faults run every bench run on the patched copy. The
+# table's model and record check bind come from the derivative's macro
+# entry, since the common one names the 256x64 table.
+BENCH_MACROS := signoff/kanpur_sst.common.toml signoff/derivative/table_256x128.toml
+
 include tools/carry_table_proof.mk
 include scripts/derivative_mutants.mk
+include scripts/checks_bench.mk
+
+bench-release-period-rtl: $(DERIVATIVE_SOURCE_DIR)/design.json
 
 # CI builds the derivative through placement with ci-layout, and takes
 # the proof and the mutants of the two changed units with it.
