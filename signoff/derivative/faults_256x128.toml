@@ -17,12 +17,14 @@ says    = "FAIL: unknown control outputs in mode func bypass shift"
 release = true
 
 # A wrong field in the stored carry records reaches no output, so only the
-# testbench's record check at the carry macros fails the bench on it.
+# testbench's record check at the carry macros fails the bench on it. The
+# command runs every bench run on the RTL and prints the first error lines
+# of each failing run, so the fault counts only with the check's message.
 [[fault]]
 name    = "bench_record_y_bottom"
 patch   = "tests/cases/faults/record_y_bottom.patch"
 build   = "make DERIVATIVE=256x128 derivative-sources"
-fails   = "bench"
+command = "make DERIVATIVE=256x128 BENCH_JOBS=1 bench-release-period-rtl"
 says    = "y_bottom is 'h"
 release = true
 
@@ -33,7 +35,7 @@ release = true
 name    = "bench_words_swapped_256x128"
 patch   = "tests/cases/faults/words_swapped_256x128.patch"
 build   = "make DERIVATIVE=256x128 derivative-sources"
-fails   = "bench"
+command = "make DERIVATIVE=256x128 BENCH_JOBS=1 bench-release-period-rtl"
 says    = "tag is 'h"
 release = true
 
