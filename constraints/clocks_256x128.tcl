@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------
-# clocks_256x128.tcl : forwarded clocks, uncertainty and derates,
-#   derivative with 256x128 carry macros
+# clocks_256x128.tcl : clocks, uncertainty and derates, 256x128 derivative
 # ----------------------------------------------------------------------
 
 # The mode's SDC sets, before sourcing this file:

@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------
-# kanpur_sst_256x128_bypass.sdc : PLL bypass mode constraints,
-#   derivative with 256x128 carry macros
+# kanpur_sst_256x128_bypass.sdc : PLL bypass mode, 256x128 derivative
 # ----------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl

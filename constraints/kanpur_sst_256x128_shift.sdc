@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------
-# kanpur_sst_256x128_shift.sdc : scan mode constraints, shift and capture,
-#   derivative with 256x128 carry macros
+# kanpur_sst_256x128_shift.sdc : scan shift and capture, 256x128 derivative
 # ----------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl

@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------
-# derivative.mk : sources of the derivative with 256x128 carry macros
-#                 (DERIVATIVE=256x128)
+# derivative.mk : sources and checks of the 256x128 derivative
 # ----------------------------------------------------------------------
 
 # The derivative implements release 1.2's RTL, the frozen sources with

@@ -1,13 +1,6 @@
 // ----------------------------------------------------------------------
-// carry_table.sv : carry record macros, valid bits, overflow store
-//                  (derivative with one 256x128 macro per way)
+// carry_table.sv : carry records in one 256x128 macro per way
 // ----------------------------------------------------------------------
-//
-// The derivative keeps each carry record, both 64-bit words, in one
-// 256x128 single-port macro: bits 127:64 hold the high word and bits
-// 63:0 the low word, as the two 256x64 macros of a way hold them in the
-// release. A way of a set is one macro, so the table has eight. Valid
-// bits, overflow store, occupancy and every cycle are the release's.
 
 module carry_table
   import sst_pkg::*;

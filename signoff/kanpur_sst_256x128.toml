@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------
-# kanpur_sst_256x128.toml : sign-off of the derivative with 256x128
-#                           carry macros
+# kanpur_sst_256x128.toml : sign-off of the 256x128 derivative
 # ----------------------------------------------------------------------
 
 include  = ["signoff/kanpur_sst_256x128.limits.toml", "signoff/kanpur_sst.common.toml",
