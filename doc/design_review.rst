@@ -415,3 +415,73 @@ found.
        grade is not signed off. The grade met every target, so its release
        run was run.
      - the grade's whole run and its release run, run 29
+
+7 Derivative plan review
+========================
+
+The plan of the derivative with 256x128 carry macros (specification,
+section 18) was reviewed before its layout by a reader who had no part in
+it. The cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The locked bench ends every run by requiring 16 of 16 record-check
+       binds and every expected record written. With no ``fakeram_256x64``
+       in the derivative every run fails, so the bench, the netlist
+       benches, coverage and mutants all fail.
+     - high
+     - The derivative binds its own check to ``fakeram_256x128``
+       (``tb_256x128/carry_record_check_256x128.sv``). It registers each
+       macro as both words of its set and way and passes both words of a
+       write to the locked record package in one time step, so every
+       locked rule applies unchanged.
+     - every bench run on the RTL and the final netlist prints its count
+       of compared records (22 to 1,809 a run); without the bind a run
+       ends with "carry record checker bound to 0 of 16 carry macros",
+       run 31
+   * - D2
+     - A figure of 3.0 mW per 256x128 macro counts the carry table 34%
+       lighter than release 1.2.1's, because both abstracts state the same
+       3.2 mW per instance. Power and drop would then gain from the
+       abstract model alone.
+     - medium
+     - Each 256x128 macro is counted at 6.2 mW on top of its abstract
+       power, 2 x (3.2 + 1.5) - 3.2, so the carry table draws what it
+       draws in release 1.2.1 (specification, section 18.5).
+     - sign-off power and drop of the derivative, run 32
+   * - D3
+     - A tag bit flipped or the words swapped on the write side make the
+       next lookup miss, so the ports fail and the fault is caught with
+       the record check unbound. Such faults prove nothing about the
+       record check.
+     - medium
+     - The derivative's release run keeps release 1.2's ``y_bottom``
+       record fault, which no port reads, and adds the two words swapped
+       on both sides of the wrapper, which no port sees. Each requires the
+       record check's own message.
+     - faults ``bench_record_y_bottom`` and
+       ``bench_words_swapped_256x128`` of the derivative's release run,
+       run 32
+   * - D4
+     - The derivative's CI had no coverage, and bits that the record
+       format holds constant could hold coverage near its bar.
+     - medium
+     - Coverage runs in the derivative's CI step. It reached 100% of lines
+       and branches with no exclusion, so none stands.
+     - ``make ci-derivative``, run 31
+   * - D5
+     - The SRAM derate is applied by the cell name ``fakeram_256x64``, so
+       the derivative's carry macros would be timed without it.
+     - low
+     - The derivative's constraints take ``constraints/clocks_256x128.tcl``,
+       which names ``fakeram_256x128``.
+     - the early ``sdc`` check at the derivative's placement and sign-off
+       timing, run 31

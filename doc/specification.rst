@@ -1126,3 +1126,129 @@ supply grid, the M9 straps and the bump pads are those of the release
 outline, and the drop is computed with the pads of section 13.1. The
 trial of RTL changes and the three attempts are recorded in run 28, and
 the figures of the signed-off layout in run 29.
+
+18 Derivative with 256x128 carry macros
+=======================================
+
+18.1 Purpose and sources
+------------------------
+
+The derivative keeps each carry record, both 64-bit words, in one
+single-port ``fakeram_256x128`` macro (16.72 x 84.0 um, every pin on M4
+along one long edge, the Liberty timing of ``fakeram_256x64``). A way of a
+set is one macro, a set four, and the carry table eight, so the block has
+12 macros in place of 20. Function, capacity, clocks, modes and every cycle
+at the ports and registers are those of release 1.2. The derivative stands
+on release 1.2.1's site of the chip's bump array with the release outline
+(232.956 x 194.130 um), its ports, pin shapes and order, its M9 straps and
+its bump pads. Everything below M9 is laid out again from synthesis.
+
+The derivative's RTL is release 1.2's with two files replaced:
+``rtl_256x128/carry_table.sv`` and the wrapper
+``rtl_256x128/sram_sp_256x128.sv``. make copies the frozen sources, applies
+the patches of ``eco/readback_*`` and puts the two files in place, in the
+derivative's build folder (``make DERIVATIVE=256x128``). The released
+outlines and the 1.28 GHz grade build from the same checkout unchanged.
+
+18.2 Record and wrapper
+-----------------------
+
+A record is written and read as one 128-bit word. The table gives its
+place in the macro, which keeps the two words of section 7 where the
+release's high and low macros keep them.
+
+=================  ================  ==========================================
+Macro bits         Record bits       Release 1.2 macro
+=================  ================  ==========================================
+``[127:64]``       ``[127:64]``      ``u_setS_wayW_high``, bits ``[63:0]``
+``[63:0]``         ``[63:0]``        ``u_setS_wayW_low``, bits ``[63:0]``
+=================  ================  ==========================================
+
+The macro of set S and way W is ``u_seam_unit.u_carry_table.u_setS_wayW``,
+with the kit cell as ``u_macro`` inside the wrapper. Its enable, write and
+address are those of both release macros of the way. The record check of
+the testbench reaches the macros through the derivative's own bind
+(``tb_256x128/carry_record_check_256x128.sv``), which registers each macro
+as both words of its set and way and passes both words of a write to the
+record package in the same time step.
+
+18.3 Floorplan and pin channels
+-------------------------------
+
+The table below gives the areas from the derivative's first synthesis,
+counting every flip-flop at the size of its scan twin. The macros take the
+same area as the release's, so the netlist fits the release outline at
+53.1%.
+
+=========================================================  ===============
+Item                                                       Area (um2)
+=========================================================  ===============
+Standard cells, flip-flops as ``SDFHx1`` (51,510 cells)    9,585
+8 ``fakeram_256x128`` at 16.72 x 84.0 um                   11,236
+4 ``fakeregfile_128x64`` at 8.36 x 33.6 um                 1,124
+PLL with its 5 um halo                                     1,575
+Total                                                      23,519
+Core of the release outline                                44,306
+=========================================================  ===============
+
+A 256x128 macro is exactly two 256x64 macros stacked, so the four columns
+of section 12 hold two macros each and keep their height (168.1 um) and
+their places in the east half. The orientation follows from the data flow.
+Every lookup read ends in the strip between the sets, where each loaded
+read bit goes to one cell that selects between the same way of both sets
+and drives a ``stored2_q`` register. Only 54 of a macro's 128 read pins
+have a load, 15.6 to 36.6 um above its lower edge. The inner columns
+therefore face the strip (MY on the west, R0 on the east), and only the
+outer columns' reads cross a macro, on M6. In the release's plan every
+read crossed one.
+
+=======  ==============  =====================  ============  ================
+Column   x (um)          Macros                 Orientation   Pins face
+=======  ==============  =====================  ============  ================
+1        108.6 - 125.3   set 0, ways 0 and 1    MY            channel of set 0
+2        137.3 - 154.0   set 0, ways 2 and 3    MY            strip
+3        175.6 - 192.4   set 1, ways 0 and 1    R0            strip
+4        204.4 - 221.1   set 1, ways 2 and 3    R0            channel of set 1
+=======  ==============  =====================  ============  ================
+
+The channels stay 12 um wide. A channel now holds the pins of one column
+and the back of the next, 267 pins a macro on 84 um, the pin density of
+the release's columns. The strip stays 21.6 um wide and receives the read
+pins of both inner columns. In each column the lower-numbered way stands
+above the other, as in the release. Run 31 compares this plan with the
+release's column plan and with set 1 mirrored.
+
+18.4 Supply grid and clock tree
+-------------------------------
+
+The grid is that of section 13. The SRAM grid crosses each macro's M4
+supply stripes with M5 straps at 2.7 um over its whole 84 um height, and
+the core grid's M6 and M7 straps run over the columns. M8 and M9 are
+release 1.2.1's.
+
+The carry table has 8 SRAM clock pins in place of 16, with the 8 clock
+pins of the elastic buffers 16 in all. Each is hung on the register tree
+through one buffer, as in section 14, and judged with the registers for
+skew (80 ps in every mode) and insertion (350 ps from ``u_pll/clk_out``,
+420 ps through the control divider).
+
+18.5 Power and drop
+-------------------
+
+One 256x128 macro makes the accesses of the two 256x64 macros that it
+replaces. Each of those is counted as its abstract Liberty power (3.2 mW on
+the workload) and 1.5 mW, and the 256x128 abstract states the same 3.2 mW
+as one 256x64, so each 256x128 macro is counted at 3.2 mW and a further
+6.2 mW. The carry table then draws what it draws in release 1.2.1, and a
+power and drop gain that would come from the abstract model alone is not
+shown. Every SRAM figure is an estimate.
+
+==========================================  ===========
+Consumer, added to the abstract power       Power (mW)
+==========================================  ===========
+8 carry table macros at 6.2 mW              49.6
+4 elastic buffer macros at 1.2 mW           4.8
+==========================================  ===========
+
+The drop is judged with release 1.2.1's pads (section 13.1) at 2% on VDD,
+VSS and ``VDD_PLL``.
