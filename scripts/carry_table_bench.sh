@@ -8,6 +8,7 @@
 # TABLE is 256x128 (rtl_256x128/ of SOURCE_ROOT, one 256x128 macro a way)
 # or 256x64 (rtl/ of SOURCE_ROOT, two 256x64 macros a way). Exit status 0
 # is a pass, 1 a failing bench and 2 a missing input or a failed build.
+# REUSE_BUILD may name the work folder of an earlier build.
 
 set -euo pipefail
 
@@ -56,10 +57,31 @@ done
 
 rm -rf "$work_dir"
 mkdir -p "$work_dir"
+
+# An earlier build lends its objects. When the generated make files come
+# out the same, every generated file that is unchanged gets its old time
+# back, so make compiles only the files that a change of the RTL touched.
+# The make file names the sources relative to the build, so the earlier
+# work folder must lie at the same depth.
+reuse=${REUSE_BUILD:-}
+if [[ -n $reuse ]]; then
+  [[ -s $reuse/obj/Vbench.mk ]] || stop "no earlier build in $reuse"
+  cp -a "$reuse/obj" "$work_dir/obj"
+fi
+
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
   --Mdir "$work_dir/obj" --cc --main --exe --prefix Vbench --top-module carry_table_tb -o bench \
   --x-initial unique --x-assign unique "${files[@]}" > "$work_dir/build.log" 2>&1 \
   || stop "the unit bench does not build, see $work_dir/build.log"
+if [[ -n $reuse ]] && cmp -s "$reuse/obj/Vbench.mk" "$work_dir/obj/Vbench.mk" \
+   && cmp -s "$reuse/obj/Vbench_classes.mk" "$work_dir/obj/Vbench_classes.mk"; then
+  for file in "$work_dir"/obj/*; do
+    earlier=$reuse/obj/${file##*/}
+    if [[ -f $earlier ]] && cmp -s "$earlier" "$file"; then
+      touch -r "$earlier" "$file"
+    fi
+  done
+fi
 make -s -C "$work_dir/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O0 OPT_GLOBAL=-O0 \
   > "$work_dir/compile.log" 2>&1 \
   || stop "the unit bench does not compile, see $work_dir/compile.log"

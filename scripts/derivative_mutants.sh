@@ -1,6 +1,6 @@
 #!/bin/bash
 # ----------------------------------------------------------------------
-# derivative_mutants.sh : 256x128 carry table mutants against the bench
+# derivative_mutants.sh : 256x128 carry table mutants against both benches
 # ----------------------------------------------------------------------
 
 set -euo pipefail
@@ -34,7 +34,7 @@ done
 kit_ram=$flow_home/platforms/asap7/verilog/fakeram_256x128.v
 for file in "$design_json" "$source_root/rtl_256x128/carry_table.sv" "$source_root/rtl_256x128/sram_sp_256x128.sv" \
             tb_256x128/carry_record_check_256x128.sv views/channel_pll_model.sv views/fakeregfile_128x64.sv \
-            tests/cases/mutants/kit_cells.sv "$kit_ram"; do
+            tests/cases/mutants/kit_cells.sv "$kit_ram" scripts/carry_table_bench.sh tests/carry_table/carry_table_tb.sv; do
   [[ -s $file ]] || fail "missing $file"
 done
 
@@ -174,6 +174,33 @@ run_copy() {
   return $failed
 }
 
+# The unit bench of the carry table builds and runs beside the bench runs,
+# which take one thread, so its build gets the others. A mutant's build
+# takes the objects of the clean build and compiles only what changed.
+unit_threads=$(( threads > 1 ? threads - 1 : 1 ))
+
+unit_start() {
+  local copy=$1
+  local reuse=$2
+  shift 2
+  (
+    status=0
+    for table in "$@"; do
+      THREADS=$unit_threads FLOW_HOME=$flow_home REUSE_BUILD=${reuse:+$reuse/unit_$table} \
+        scripts/carry_table_bench.sh "$table" "$copy" "$copy/unit_$table" \
+        || status=$(( $? > status ? $? : status ))
+    done
+    exit "$status"
+  ) > "$copy/unit.txt" 2>&1 &
+  unit_pid=$!
+}
+
+unit_finish() {
+  local status=0
+  wait "$unit_pid" || status=$?
+  return "$status"
+}
+
 fresh_copy() {
   local copy=$1
   rm -rf "$copy"
@@ -189,11 +216,16 @@ echo "runs: ${run_args[*]}"
 clean=$work_dir/clean
 fresh_copy "$clean"
 build_copy "$clean" || fail "the bench does not build without a mutant, see $clean/build.log and $clean/compile.log"
+unit_start "$clean" "" 256x128 256x64
 run_copy "$clean" || fail "runs fail without a mutant"
 for log in "$clean"/run.*.log; do
   grep -q 'carry records compared: [1-9]' "$log" || fail "$(basename "$log" .log) compares no carry record"
 done
 echo "no mutant: every run passes"
+unit_finish || { cat "$clean/unit.txt"; fail "the unit bench fails without a mutant"; }
+sed 's/^PASS: /no mutant: unit bench /' "$clean/unit.txt"
+grep -q '^PASS: carry table 256x128,' "$clean/unit.txt" || fail "the unit bench did not pass on the 256x128 table"
+grep -q '^PASS: carry table 256x64,' "$clean/unit.txt" || fail "the unit bench did not pass on the 256x64 table"
 
 # ======================================================================
 # Mutants
@@ -203,6 +235,7 @@ caught=0
 survivors=""
 misses=""
 stale=""
+table=""
 for mutant in "${mutants[@]}"; do
   name=$(basename "$mutant" .patch)
   copy=$work_dir/$name
@@ -214,7 +247,17 @@ for mutant in "${mutants[@]}"; do
   fi
   build_copy "$copy" || fail "$name does not build, see $copy/build.log and $copy/compile.log"
 
-  if report=$(run_copy "$copy"); then
+  # A mutant is caught when either bench fails on it.
+  unit_start "$copy" "$clean" 256x128
+  failed_runs=0
+  report=$(run_copy "$copy") || failed_runs=$?
+  unit_status=0
+  unit_finish || unit_status=$?
+  (( unit_status != 2 )) || fail "$name: $(tail -1 "$copy/unit.txt")"
+  unit_caught=no
+  (( unit_status == 0 )) || unit_caught=yes
+
+  if (( failed_runs == 0 )) && [[ $unit_caught == no ]]; then
     if [[ $known == *" $name "* ]]; then
       echo "$name: SURVIVED, listed miss"
       misses="$misses $name"
@@ -224,13 +267,25 @@ for mutant in "${mutants[@]}"; do
     fi
   else
     [[ $known == *" $name "* ]] && stale="$stale $name"
-    echo "$name: caught by $(grep -c . <<< "$report") of ${#run_args[@]} runs"
-    echo "$report"
+    if (( failed_runs > 0 )) && [[ $unit_caught == yes ]]; then
+      echo "$name: caught by $failed_runs of ${#run_args[@]} bench runs and the unit bench"
+    elif (( failed_runs > 0 )); then
+      echo "$name: caught by $failed_runs of ${#run_args[@]} bench runs, not by the unit bench"
+    else
+      echo "$name: caught by the unit bench only"
+    fi
+    [[ -z $report ]] || echo "$report"
+    [[ $unit_caught == no ]] || echo "  unit bench: $(tail -1 "$copy/unit.txt" | sed 's/^FAIL: //')"
     caught=$((caught + 1))
   fi
-  rm -rf "$copy/obj"
+  table+=$(printf '%-28s  %-10s  %s' "$name" "$failed_runs of ${#run_args[@]}" "$unit_caught")$'\n'
+  rm -rf "$copy/obj" "$copy"/unit_*/obj
 done
 
+echo
+printf '%-28s  %-10s  %s\n' "mutant" "bench runs" "unit bench"
+printf '%s' "$table"
+echo
 echo "$caught of ${#mutants[@]} mutants caught"
 [[ -z $survivors ]] || fail "mutants survived:$survivors"
 [[ -z $stale ]] || fail "listed in $known_list but caught:$stale"

@@ -233,12 +233,12 @@ Known weaknesses are listed here, since no check fails on them.
   reset branch disabled. The branch acts only in a control reset whose
   clock runs at least two more edges, so no read can see it, and the
   first-read-after-reset check of `+test=bypass` guards that margin.
-* The derivative's mutants leave one survivor: set 1 way 1 written with way
-  2's record. It differs only when lane 0 takes way 1 of set 1 while lane 1
-  carries, and no test or seed of the locked testbench does that. It stays
-  in the list, and `tests/cases/mutants/derivative/known_survivors.txt`
-  names it, so the script reports it as a listed miss and fails on any
-  other survivor, or once a run catches it.
+* The locked testbench alone does not catch the derivative's mutant that
+  writes set 1 way 1 with way 2's record. The two differ only when lane 0
+  takes way 1 of set 1 while lane 1 carries, and no test or seed of the
+  locked testbench does that. The carry table's unit bench
+  (`tests/carry_table/`) writes every combination of ways in both sets and
+  catches it, so `derivative-mutants` reports 11 of 11 mutants caught.
 * In bypass a request that has risen is always applied, because the
   control reset stops the control clock with the request still high. Only
   a write accepted at the last edge before the clock stops is never
@@ -285,7 +285,7 @@ Known weaknesses are listed here, since no check fails on them.
 | `signoff/`    | sign-off configurations of the patched block (`kanpur_sst_readback.toml`, parts in `signoff/readback/`), of the release 1.1.1 base (`kanpur_sst.toml`, parts in `signoff/outline/`) and of the 1.28 GHz grade (`kanpur_sst_1280.toml`, parts in `signoff/grade/`), the shared parts and the locked limits |
 | `doc/`        | specification, interface, design review, integration note |
 | `runs/`       | run table and records, layout, clock-tree and drop pictures, sign-off figures |
-| `tests/`      | the benches of the scan shift and four-state checks (`scan/`, `xstate/`), and in `cases/` the test inputs written by the project: planted faults and the readback mutants. No test file was taken from elsewhere, so there is no `tests/fixtures/` |
+| `tests/`      | the benches of the scan shift and four-state checks (`scan/`, `xstate/`), the carry table's unit bench (`carry_table/`), and in `cases/` the test inputs written by the project: planted faults and the readback and derivative mutants. No test file was taken from elsewhere, so there is no `tests/fixtures/` |
 
 ## Building
 
@@ -318,7 +318,7 @@ signs off that base alone.
 | `make release`       | the release run of the sign-off command, after `make signoff`, into `build/signoff_release-readback` (`build/signoff_release-compact-readback`) |
 | `make GRADE=1280 ...` | the same targets for the 1.28 GHz grade in `build/kanpur_sst_1280`, from the patched copy of `make GRADE=1280 grade-sources`; `signoff` and `release` also build release 1.2.1's release outline for the `frozen` check |
 | `make GRADE=1280 bench-release-period` | every bench run of the grade at 6.944 ns on its RTL and final netlist (an own check of the grade) |
-| `make DERIVATIVE=256x128 derivative-mutants` | the mutants of `tests/cases/mutants/derivative/` in the derivative's carry table and 256x128 wrapper, each against every bench run with the record check bound (the survivors of `known_survivors.txt` are reported as listed misses) |
+| `make DERIVATIVE=256x128 derivative-mutants` | the mutants of `tests/cases/mutants/derivative/` in the derivative's carry table and 256x128 wrapper, each against every bench run with the record check bound and against the carry table's unit bench, which must first pass on both the 256x128 and the release's 256x64 table. A mutant counts as caught when either bench fails, and the table shows which did. The locked testbench alone misses set 1 way 1 written with way 2's record, which the unit bench catches |
 | `make path-families` | failing endpoints of each mode and corner grouped by path family, against any mode constraints (`FAMILY_SDC`) |
 | `make ci`            | the test command (below) |
 
