@@ -19,6 +19,35 @@ set_dont_use {
 }
 
 # ======================================================================
+# Cell swaps
+# ======================================================================
+
+# Cells that the routed database takes in another flavour or drive of
+# the same footprint and pins, so that no wire moves. The derivative's
+# mode select inverter (INVxp33, placed by hand in the RTL) drives the
+# three clock multiplexers over 5 fF, and sign-off read 326 ps of slew
+# there at SS against the 320 ps limit.
+set eco_cell_swaps {}
+if {$derivative ne ""} {
+  set eco_cell_swaps {u_clock_reset.u_core_mux.u_select_inverter INVxp67_ASAP7_75t_SL}
+}
+
+set block [ord::get_db_block]
+foreach {name master_name} $eco_cell_swaps {
+  set inst   [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco: no instance $name or no master $master_name"
+  }
+  set old [$inst getMaster]
+  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    error "eco: $master_name has another footprint than [$old getName]"
+  }
+  $inst swapMaster $master
+  puts "eco: $name from [$old getName] to $master_name"
+}
+
+# ======================================================================
 # Violations on extracted wires
 # ======================================================================
 
@@ -38,7 +67,7 @@ puts "eco: setup $setup_slack ps, hold $hold_slack ps on extracted wires"
 # A clean database goes on unchanged. Otherwise the repair reroutes and
 # extracts in rounds, and a last detailed route restores the patches
 # that extraction drops before the database is written.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && [llength $eco_cell_swaps] == 0} {
   file copy -force $build_dir/route.odb $build_dir/eco.odb
   file copy -force $build_dir/route.def $build_dir/eco.def
 
@@ -47,6 +76,10 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   foreach copy [list $build_dir/eco.odb $build_dir/eco.def] {
     file mtime $copy [clock seconds]
   }
+  report_stage eco
+} elseif {$setup_slack >= 0 && $hold_slack >= 0} {
+  write_db  $build_dir/eco.odb
+  write_def $build_dir/eco.def
   report_stage eco
 } else {
   repair_routed_timing \
