@@ -13,3 +13,10 @@
 [[macro]]
 name  = "fakeram_256x128"
 model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v", "tb_256x128/carry_record_check_256x128.sv"]
+
+# The frozen check reads release 1.2.1's layout, whose carry table is
+# made of 256x64 macros, so their abstract must be known. No instance of
+# the derivative uses it.
+[[macro]]
+name = "fakeram_256x64"
+lef  = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
