@@ -22,7 +22,8 @@ read back the setting that the PLL runs (section 6). Release 1.2.1 keeps
 that layout and states where each copy must stand on the chip's bump
 array, with every bump pad inside the die (sections 3 and 5). Release 1.3
 keeps both outlines and adds a 1.28 GHz grade for the release outline's
-site (section 12). Each copy locks to
+site (section 12), and release 1.4 a derivative with 256x128 carry macros
+for the same site (section 13). Each copy locks to
 the line reference of its own channel, so the copies share no clock and no
 path between copies is timed.
 
@@ -59,6 +60,11 @@ Run    Made                                                           Record
 28     layout attempts of the 1.28 GHz grade                          Run 28: layout attempts of the 1.28 GHz grade
 29     release 1.3: both outlines rebuilt, the grade's sign-off and   Run 29: release 1.3, the 1.28 GHz grade signed
        release runs, views and their eight-copy top                   off
+30     release 1.2.1's carry table read as the derivative's plan      Run 30: the carry table of release 1.2.1, read
+                                                                      as a plan
+31     layout attempts of the 256x128 derivative                      Run 31: layout attempts of the derivative
+32     release 1.4: outlines and grade rebuilt, the derivative's      Run 32: release 1.4, the 256x128 derivative
+       sign-off and release runs, views and mixed eight-copy top      signed off
 =====  =============================================================  ==============================================
 
 Runs 11 and 12 first read the layout of run 08 and describe how the views and
@@ -885,3 +891,76 @@ model top, timed with the 6,250 ps line reference, met every neighbour
 check. Its least hold slack is 19.3 ps on ``axi_rdata[0]`` in shift at
 FF, and its least setup slack in func at SS is 352.8 ps at
 ``trap_in0_data[0]``.
+
+13 Derivative with 256x128 carry macros
+=======================================
+
+Release 1.4 adds a derivative of the block whose carry table keeps each
+record in one ``fakeram_256x128`` macro (kanpur-sst specification, section
+18). It has 12 SRAM macros in place of 20: 8 ``fakeram_256x128`` and the 4
+``fakeregfile_128x64`` elastic buffers. Function, register map, clocks,
+modes and every cycle at the ports are release 1.2's, so the firmware and
+the start-up, bypass and scan sequences of sections 6 and 7 need no
+change. Its figures come from run 32. The SRAM figures rest on the
+abstract SRAM models and the PLL figures on the project's own PLL views,
+so each is an estimate.
+
+13.1 Site, pins and bumps
+-------------------------
+
+The derivative keeps the release outline (232.956 x 194.130 um), its
+ports, pin shapes, pin order and the M9 straps under the chip's pads. The
+sign-off ``frozen`` check found 0 changes in ports, pins, pin order,
+outline and M9 against release 1.2.1's layout built in the same run, and
+the derivative's abstract ``handoff/256x128/kanpur_sst.lef`` equals
+``handoff/kanpur_sst.lef`` byte for byte. The chip places a derivative
+copy exactly as a release copy, with its VDD pad array at (17.963, 9.500)
+um from the copy's origin (section 5), and ``VDD_PLL`` keeps its own two
+bumps. Copies of both versions may stand on one bump array.
+
+13.2 Views and timing model
+---------------------------
+
+The committed text views stand in ``handoff/256x128/`` under the same file
+names as in ``handoff/``, and ``make DERIVATIVE=256x128 handoff`` writes
+them with the build products into ``build/kanpur_sst_256x128/handoff/``.
+The chip clock template ``handoff/kanpur_sst_chip.sdc`` and the 144 MHz
+line reference serve the derivative unchanged. The Liberty models differ
+from the release outline's only in their timing figures, since the
+derivative was laid out again below M9.
+
+13.3 Memories, power and drop
+-----------------------------
+
+Each 256x128 macro is counted at its abstract power and a further 6.2 mW,
+so the carry table draws what it draws in release 1.2.1 (specification,
+section 18.5). The drop was computed with release 1.2.1's pads.
+
+========================================  ===================  ===================
+Figure                                    Release, run 26      Derivative, run 32
+========================================  ===================  ===================
+SRAM macros (carry table and buffers)     16 and 4             8 and 4
+SRAM clock pins                           24                   16
+cells after synthesis                     51,514               51,497
+core insertion, func SS and FF (ps)       342.1 and 225.6      335.6 and 226.7
+core skew, func SS and FF (ps)            61.3 and 46.1        43.4 and 34.4
+control insertion, func SS and FF (ps)    300.6 and 188.1      323.5 and 202.6
+power on the workload at SS               141.7 mW             141.2 mW
+macro power at SS                         110.0 mW             109.7 mW
+static drop, VDD / VSS / VDD_PLL          0.82 / 0.95 / 0.61%  0.82 / 0.95 / 0.61%
+worst setup slack, func SS (ps)           +28.3                +28.9
+worst hold slack, FF (ps)                 +2.1                 +8.0
+========================================  ===================  ===================
+
+The worst drop is at the west elastic buffers, 5.19 mV on VDD at
+``u_lane_input0.u_buffer_high.u_macro`` and 5.99 mV on VSS at
+``u_lane_input1.u_buffer_high.u_macro``.
+
+13.4 Eight copies
+-----------------
+
+The test top of run 32 placed four copies of the derivative and four of
+release 1.2.1 on the bump array of section 3. Each version's models and
+netlist were read under a cell name of their own, with their own
+parasitics and macro views, and each copy was judged against its own
+block. @@CHIPTOP@@
