@@ -6,58 +6,119 @@ the current stripe, keeps the pieces that continue into the next stripe in a
 four-way hashed carry table, and rejoins them with their carried crossings in
 the next stripe, so that both sides of every seam use the same snapped
 corners. The block is flat in ASAP7 at 1.152 GHz, with 51,000 cells, 20 SRAM
-macros and the channel PLL as a black box. This is release 1.3. It adds a
-1.28 GHz grade of the same function for channels that run 4,096-pixel
-lines at 1.25 MHz, laid out again from synthesis in the release outline
+macros and the channel PLL as a black box. This is release 1.4. It adds a
+derivative whose carry table keeps each record in one 256x128 macro, 12
+SRAM macros in place of 20, laid out again below M9 in the release outline
 with the same ports, pins, M9 straps and bump pads, so the chip can place
-either grade on one site of its bump array (kanpur-sst specification,
-section 17). The grade's RTL is release 1.2's. The release outline and the
-compact outline of release 1.2.1 stay as they are and rebuild byte for
-byte. Release 1.3 takes its figures from a clean checkout of commit
-`c8077b0` (run 29): both outlines rebuilt release 1.2.1's products, and
-the grade's whole sign-off run and its release run ended in SIGNOFF PASS,
-with `tb/pending` empty (see [Status](#status)). Release 1.2.1 stands at
-commit `9add0a9` (run 26).
+either version on one site of its bump array (kanpur-sst specification,
+section 18). Its RTL is release 1.2's with a new carry table and SRAM
+wrapper, and every cycle at the ports is unchanged. The release and
+compact outlines of release 1.2.1 and the 1.28 GHz grade of release 1.3
+stay as they are and rebuild byte for byte. Release 1.4 takes its figures
+from a clean checkout of commit `@@COMMIT@@` (run 32): both outlines and the
+grade rebuilt their products, and the derivative's whole sign-off run and
+its release run ended in SIGNOFF PASS, with `tb/pending` empty (see
+[Status](#status)). Release 1.3 stands at commit `c8077b0` (run 29) and
+release 1.2.1 at commit `9add0a9` (run 26).
 
-![Routed layout of the 1.28 GHz grade, run 29](runs/kanpur_sst_1280_layout.png)
+![Routed layout of the 256x128 derivative, run 32](runs/kanpur_sst_256x128_layout.png)
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures
-of each outline and of the 1.28 GHz grade, and names the check that gave
-each (records in `runs/`). Both outlines are the layouts of release 1.1.1
+of each outline, of the 1.28 GHz grade and of the 256x128 derivative, and
+names the check that gave each (records in `runs/`). Both outlines are the layouts of release 1.1.1
 (run 22), rebuilt by make from the frozen sources and patched, in run 26
 as in run 24, and rebuilt again byte for byte in run 29. The grade's
-figures are those of run 29, at its own clocks and limits. Every layout
+figures are those of run 29, at its own clocks and limits, and the
+derivative's those of run 32. Every layout
 figure rests on the abstract SRAM models and the project's own PLL views,
 so each is an estimate.
 
-| Target                                         | Limit                 | Release outline (run 26)        | Compact outline (run 26)        | 1.28 GHz grade (run 29) | Check |
-|------------------------------------------------|-----------------------|---------------------------------|---------------------------------|---------------------------------|-------|
-| Core clock                                     | 1.152 GHz, grade 1.28 GHz | 1.152 GHz (868 ps) | 1.152 GHz (868 ps) | 1.28 GHz (781.25 ps) | sign-off sdc, slack |
-| PLL_CONFIG reads the setting that the PLL runs | every case of interface 5.2 | met                       | met                             | met, at 6.25 and 6.944 ns | bench +test=bypass, in RTL and on both netlists |
-| Setup at SS, func / bypass / shift             | slack >= 0            | +28.3 / +765.1 / +3483.4 ps     | +39.5 / +770.1 / +3484.5 ps     | +6.6 / +658.5 / +3521.8 ps | sign-off slack |
-| Hold at SS, TT and FF, every mode              | slack >= 0            | +2.1 ps (FF)                    | +6.9 ps (FF)                    | +10.4 ps (FF) | sign-off slack |
-| Clock insertion from `u_pll/clk_out`, core     | <= 350 ps             | 342.1 ps (SS), 225.6 ps (FF)    | 338.5 ps (SS), 223.1 ps (FF)    | 338.6 ps (SS), 226.5 ps (FF) | clock_tree_check |
-| Clock insertion through the control divider    | <= 420 ps             | 300.6 ps (SS), 188.1 ps (FF)    | 319.2 ps (SS), 200.6 ps (FF)    | 325.5 ps (SS), 204.8 ps (FF) | clock_tree_check |
-| Clock skew, every mode, SRAM clock pins included | <= 80 ps            | 61.3 ps (SS), 46.1 ps (FF)      | 54.1 ps (SS), 41.1 ps (FF)      | 45.2 ps (SS), 30.4 ps (FF) | clock_tree_check |
-| SLVT share of cells                            | <= 25%                | 10.9%                           | 7.8%                            | 12.7% | slvt_share |
-| Static IR drop, VDD / VSS / VDD_PLL at SS      | <= 2%                 | 0.82% / 0.95% / 0.61%           | 1.56% / 1.39% / 0.61%           | 0.91% / 1.06% / 0.61% | sign-off ir, ir_check |
-| Bump pads inside the die, on every strap of their net under them | every pad | 19 VDD, 19 VSS and 3 PLL pads | 15 VDD, 11 VSS and 3 PLL pads | 19 VDD, 19 VSS and 3 PLL pads | bump-sites-check, fault bump_pads_past_edge |
-| VDD_PLL only on its bumps and the PLL pins     | no other connection   | met                             | met                             | met | vddpll_isolation, sign-off lvs |
-| DRC and router markers                         | none beyond stock     | 0 and 0 (96 of 480 windows)     | 0 and 0 (80 of 396 windows)     | 0 and 0 (96 of 480 windows) | sign-off drc, routing |
-| Metal width on M8 and M9                       | <= 2.000 um (kit)     | 0 shapes wider                  | 0 shapes wider                  | 0 shapes wider | supply_width_check |
-| Layout against release 1.1.1                   | the patch alone       | 123 cells added, 0 removed, resized or moved, 182 nets rerouted, M8 to M9 unchanged | 123 cells added, 0 removed, resized or moved, 192 nets rerouted, M8 to M9 unchanged | against release 1.2.1: ports, pins, pin order, outline and M9 unchanged | sign-off frozen |
-| Die area                                       | <= 45,224 um2, compact <= 38,800 um2 | 45,223.7 um2 (232.956 x 194.130 um) | 38,763.4 um2 (215.568 x 179.820 um) | 45,223.7 um2 (232.956 x 194.130 um) | sign-off goals |
-| Figures accepted per clock                     | >= 2.0                | 2.000                           | 2.000                           | 2.000 | bench +test=workload |
-| Lookups per clock                              | >= 1.0                | 1.000                           | 1.000                           | 1.000 | bench +test=workload |
-| Border lookup latency                          | <= 8 cycles           | 5                               | 5                               | 5 | bench +test=workload |
-| Starting utilization, aspect                   | 53% (compact 62%), 1.2 : 1 | 53.0% at the floorplan, 1.200 | 61.9% at the floorplan, 1.199 | 54.9% in the release outline (band 51 to 55%), 1.200 | floorplan, utilization_check |
-| Cells                                          | about 50,000          | 51,514 after synthesis of the patched RTL, 123 added to the layout | 51,514 and 123 | 52,068 after synthesis at 781.25 ps | sign-off size, frozen |
-| Power on the workload at SS                    | none set              | 141.7 mW (110.0 mW in macros)   | 141.0 mW (110.0 mW in macros)   | 157.4 mW (121.4 mW in macros) | sign-off power |
-| Eight-copy test top, routing and neighbours    | clean, every check met | met, least hold +6.0 ps         | met, least hold +29.4 ps        | met, least hold +19.3 ps | make chip-top |
+| Target                                         | Limit                 | Release outline (run 26)        | Compact outline (run 26)        | 1.28 GHz grade (run 29) | 256x128 derivative (run 32) | Check |
+|------------------------------------------------|-----------------------|---------------------------------|---------------------------------|---------------------------------|---------------------------------|-------|
+| Core clock                                     | 1.152 GHz, grade 1.28 GHz | 1.152 GHz (868 ps) | 1.152 GHz (868 ps) | 1.28 GHz (781.25 ps) | 1.152 GHz (868 ps) | sign-off sdc, slack |
+| PLL_CONFIG reads the setting that the PLL runs | every case of interface 5.2 | met                       | met                             | met, at 6.25 and 6.944 ns | met | bench +test=bypass, in RTL and on both netlists |
+| Setup at SS, func / bypass / shift             | slack >= 0            | +28.3 / +765.1 / +3483.4 ps     | +39.5 / +770.1 / +3484.5 ps     | +6.6 / +658.5 / +3521.8 ps | +28.9 / +725.0 / +3524.9 ps | sign-off slack |
+| Hold at SS, TT and FF, every mode              | slack >= 0            | +2.1 ps (FF)                    | +6.9 ps (FF)                    | +10.4 ps (FF) | +8.0 ps (FF) | sign-off slack |
+| Clock insertion from `u_pll/clk_out`, core     | <= 350 ps             | 342.1 ps (SS), 225.6 ps (FF)    | 338.5 ps (SS), 223.1 ps (FF)    | 338.6 ps (SS), 226.5 ps (FF) | 335.6 ps (SS), 226.7 ps (FF) | clock_tree_check |
+| Clock insertion through the control divider    | <= 420 ps             | 300.6 ps (SS), 188.1 ps (FF)    | 319.2 ps (SS), 200.6 ps (FF)    | 325.5 ps (SS), 204.8 ps (FF) | 323.5 ps (SS), 202.6 ps (FF) | clock_tree_check |
+| Clock skew, every mode, SRAM clock pins included | <= 80 ps            | 61.3 ps (SS), 46.1 ps (FF)      | 54.1 ps (SS), 41.1 ps (FF)      | 45.2 ps (SS), 30.4 ps (FF) | 43.4 ps (SS), 34.4 ps (FF) | clock_tree_check |
+| SLVT share of cells                            | <= 25%                | 10.9%                           | 7.8%                            | 12.7% | 9.9% | slvt_share |
+| Static IR drop, VDD / VSS / VDD_PLL at SS      | <= 2%                 | 0.82% / 0.95% / 0.61%           | 1.56% / 1.39% / 0.61%           | 0.91% / 1.06% / 0.61% | 0.82% / 0.95% / 0.61% | sign-off ir, ir_check |
+| Bump pads inside the die, on every strap of their net under them | every pad | 19 VDD, 19 VSS and 3 PLL pads | 15 VDD, 11 VSS and 3 PLL pads | 19 VDD, 19 VSS and 3 PLL pads | 19 VDD, 19 VSS and 3 PLL pads | bump-sites-check, fault bump_pads_past_edge |
+| VDD_PLL only on its bumps and the PLL pins     | no other connection   | met                             | met                             | met | met | vddpll_isolation, sign-off lvs |
+| DRC and router markers                         | none beyond stock     | 0 and 0 (96 of 480 windows)     | 0 and 0 (80 of 396 windows)     | 0 and 0 (96 of 480 windows) | 0 and 0 (96 of 480 windows) | sign-off drc, routing |
+| Metal width on M8 and M9                       | <= 2.000 um (kit)     | 0 shapes wider                  | 0 shapes wider                  | 0 shapes wider | 0 shapes wider | supply_width_check |
+| Layout against release 1.1.1                   | the patch alone       | 123 cells added, 0 removed, resized or moved, 182 nets rerouted, M8 to M9 unchanged | 123 cells added, 0 removed, resized or moved, 192 nets rerouted, M8 to M9 unchanged | against release 1.2.1: ports, pins, pin order, outline and M9 unchanged | against release 1.2.1: ports, pins, pin order, outline and M9 unchanged | sign-off frozen |
+| Die area                                       | <= 45,224 um2, compact <= 38,800 um2 | 45,223.7 um2 (232.956 x 194.130 um) | 38,763.4 um2 (215.568 x 179.820 um) | 45,223.7 um2 (232.956 x 194.130 um) | 45,223.7 um2 (232.956 x 194.130 um) | sign-off goals |
+| Figures accepted per clock                     | >= 2.0                | 2.000                           | 2.000                           | 2.000 | 2.000 | bench +test=workload |
+| Lookups per clock                              | >= 1.0                | 1.000                           | 1.000                           | 1.000 | 1.000 | bench +test=workload |
+| Border lookup latency                          | <= 8 cycles           | 5                               | 5                               | 5 | 5 | bench +test=workload |
+| Starting utilization, aspect                   | 53% (compact 62%), 1.2 : 1 | 53.0% at the floorplan, 1.200 | 61.9% at the floorplan, 1.199 | 54.9% in the release outline (band 51 to 55%), 1.200 | 54.7% in the release outline (band 51 to 55%), 1.200 | floorplan, utilization_check |
+| Cells                                          | about 50,000          | 51,514 after synthesis of the patched RTL, 123 added to the layout | 51,514 and 123 | 52,068 after synthesis at 781.25 ps | 51,497 after synthesis, 8 carry and 4 buffer SRAM macros | sign-off size, frozen |
+| Power on the workload at SS                    | none set              | 141.7 mW (110.0 mW in macros)   | 141.0 mW (110.0 mW in macros)   | 157.4 mW (121.4 mW in macros) | 141.2 mW (109.7 mW in macros) | sign-off power |
+| Eight-copy test top, routing and neighbours    | clean, every check met | met, least hold +6.0 ps         | met, least hold +29.4 ps        | met, least hold +19.3 ps | @@TOPCELL@@ | make chip-top |
 
 ## Status
+
+Release 1.4 takes its figures from commit `@@COMMIT@@`. On a clean clone of
+that commit with an empty build folder (run 32), `make handoff-sums`,
+`make OUTLINE=compact handoff-sums` and `make GRADE=1280 handoff-sums`
+rebuilt the GDS, netlist and SPEF of release 1.2.1's two outlines and of
+release 1.3's grade byte for byte. `make DERIVATIVE=256x128 signoff` built
+the derivative from synthesis to its hand-off views, built release
+1.2.1's release outline for the `frozen` check, and ran the whole sign-off
+command with `--record` and every own check, the carry table proof
+included. @@SIGNOFF@@ `make DERIVATIVE=256x128 release` then ran the
+release bars with the derivative's 13 planted faults and its 13 committed
+views. @@RELEASE@@ `make DERIVATIVE=256x128 chip-top` placed four copies of
+the derivative and four of release 1.2.1 on one bump array. `signoff lock`
+passes, and `tb/pending` holds no row. The derivative's plan, its layout
+attempts and its sign-off stand in runs 30, 31 and 32.
+
+The changes since release 1.3 are listed below. The two outlines, the
+grade, their views, the testbench, the model and the bench patch are
+those of release 1.3.
+
+* A derivative with 256x128 carry macros (`make DERIVATIVE=256x128`,
+  specification section 18): release 1.2's RTL with the carry table and
+  SRAM wrapper of `rtl_256x128/`, one macro a way, under its own
+  constraints (`constraints/kanpur_sst_256x128_*.sdc`, whose SRAM derate
+  names `fakeram_256x128`), laid out in the release outline with release
+  1.2.1's pins and M9, and signed off by `signoff/kanpur_sst_256x128.toml`
+  against the locked limits of the derivative (6.2 mW added per 256x128
+  macro). Its views stand in `handoff/256x128/`, and its abstract equals
+  the release outline's byte for byte.
+* The floorplan turns the inner carry columns to the strip between the
+  sets, where every lookup read ends. Against the release's column plan
+  the routed read wire of a lookup fell from 17.3 and 11.9 mm to 9.4 and
+  8.7 mm and the global route's overflow edges from 4,187 to 548 (runs 30
+  and 31). A plan with set 1 mirrored had the shortest wires but a clock
+  branch across both columns of set 0, and missed the insertion target
+  after routing.
+* The record check reaches the 256x128 macros through the derivative's
+  own bind (`tb_256x128/`), which feeds the locked record package both
+  words of each write. Every bench run compares its records (22 to 1,809
+  a run). Two planted faults require the record check's message: the
+  `y_bottom` field, which no port reads, and the two words swapped on both
+  sides of the wrapper, which no port sees.
+* `make carry-table-proof` proves the derivative's carry table equal to
+  release 1.2's with each macro cut out (both ways, 2,645 points), and
+  `make DERIVATIVE=256x128 derivative-mutants` runs 11 mutants of the two
+  changed units against every bench run and a new unit bench of the carry
+  table (`tests/carry_table/`); all are caught.
+* The eco stage swaps listed cells for another flavour or drive of the
+  same footprint; the derivative's mode select inverter takes INVxp67 in
+  SLVT, which closed a 6 ps slew miss at SS without moving a wire.
+* The 256x64 macro's sign-off entry moved to `signoff/table_256x64.toml`,
+  and the bench at another period reads the macro entries of several
+  files, so `make GRADE=1280 bench-release-period` builds again.
+* The eight-copy test top mixes versions: with `DERIVATIVE=256x128`,
+  copies 4 to 7 are release 1.2.1, each version judged against its own
+  block.
+* The integration note gains section 13, and the design review the
+  findings D1 to D5 of the derivative's plan.
 
 Release 1.3 takes its figures from commit `c8077b0`. On a clean clone of
 that commit with an empty build folder (run 29), `make handoff-sums` and
@@ -77,9 +138,9 @@ bump array. `signoff lock` passes, and `tb/pending` holds no row. The
 grade's plan, its three layout attempts and its sign-off stand in runs 27,
 28 and 29.
 
-The changes since release 1.2.1 are listed below. The two outlines, their
-views, the testbench, the model and the bench patch are those of release
-1.2.1.
+Release 1.3 made these changes against release 1.2.1. The two outlines,
+their views, the testbench, the model and the bench patch were those of
+release 1.2.1.
 
 * A 1.28 GHz grade (`make GRADE=1280`, specification section 17): release
   1.2's RTL synthesized at 781.25 ps with its own constraints
@@ -170,6 +231,24 @@ first synthesis at 53% and 1.2:1 is frozen at 232.956 x 194.130 um
 tools/README.rst.
 
 Known weaknesses are listed here, since no check fails on them.
+
+* The derivative's power and drop rest on the abstract 256x128 model,
+  which states the same power as one 256x64 macro, and on the 6.2 mW added
+  per macro to count the carry table as in release 1.2.1. Both are
+  estimates, as are its SRAM timing paths.
+* The carry table proof leaves the macro itself to the bench: that one
+  256x128 macro stores and returns a row as two 256x64 macros do, its read
+  latency and its timing. The proof's split of each 256x128 macro into two
+  256x64 boxes (`tools/carry_table_halves.sv`) is stated, not proved.
+* The locked testbench alone does not reach every way choice of the
+  derivative's carry table: with set 1 way 1 written from way 2's record no
+  run fails, since no test has lane 0 write way 1 of set 1 while lane 1
+  carries. The unit bench of the carry table catches it.
+* Random power-up state can fire the lane input, issue, output queue and
+  carry table assertions at the first core edge, before the synchronized
+  reset has acted: with `+test=random_start +verilator+seed+3` the run
+  stops there on both release 1.2's and the derivative's RTL (seed 7, the
+  listed run, passes). The assertions judge state before reset.
 
 * The grade's worst setup slack is +6.6 ps at SS, on a way hash of the
   clip lane (C4 to C5), against +28.3 ps in the release outline. Its worst
@@ -276,13 +355,15 @@ Known weaknesses are listed here, since no check fails on them.
 | `model/`      | reference model used by the testbench, bit-accurate at the ports |
 | `tb/`         | self-checking top-level testbench (twelve runs) with a check of every carry record at the macro pins, and the list of open items |
 | `views/`      | PLL abstract, Liberty views and simulation model; register-file model |
-| `handoff/`    | committed hand-off views of the release outline (abstract LEF, Liberty models, SDC per mode, chip clock template), of the compact outline in `handoff/compact/` and of the 1.28 GHz grade in `handoff/1280/` |
-| `constraints/`| one SDC per mode (func, bypass, shift) and the shared files, and the grade's own (`kanpur_sst_1280_*.sdc`, `crossings_1280.tcl`) |
+| `rtl_256x128/` | the derivative's carry table and 256x128 SRAM wrapper |
+| `tb_256x128/` | the derivative's bind of the record check to the 256x128 macros |
+| `handoff/`    | committed hand-off views of the release outline (abstract LEF, Liberty models, SDC per mode, chip clock template), of the compact outline in `handoff/compact/`, of the 1.28 GHz grade in `handoff/1280/` and of the 256x128 derivative in `handoff/256x128/` |
+| `constraints/`| one SDC per mode (func, bypass, shift) and the shared files, the grade's own (`kanpur_sst_1280_*.sdc`, `crossings_1280.tcl`) and the derivative's (`kanpur_sst_256x128_*.sdc`, `clocks_256x128.tcl`) |
 | `flow/`       | floorplan, grid, scan, placement, clock tree, routing, ECO and supply scripts, and the functional patch stage |
 | `eco/`        | the RTL and testbench patches of release 1.2 and the rules of its read path, applied by make to a copy of the frozen sources |
 | `scripts/`    | the project's own checks |
 | `tools/`      | tool commands, the synthesis script and tool notes (see tools/README.rst) |
-| `signoff/`    | sign-off configurations of the patched block (`kanpur_sst_readback.toml`, parts in `signoff/readback/`), of the release 1.1.1 base (`kanpur_sst.toml`, parts in `signoff/outline/`) and of the 1.28 GHz grade (`kanpur_sst_1280.toml`, parts in `signoff/grade/`), the shared parts and the locked limits |
+| `signoff/`    | sign-off configurations of the patched block (`kanpur_sst_readback.toml`, parts in `signoff/readback/`), of the release 1.1.1 base (`kanpur_sst.toml`, parts in `signoff/outline/`) of the 1.28 GHz grade (`kanpur_sst_1280.toml`, parts in `signoff/grade/`) and of the 256x128 derivative (`kanpur_sst_256x128.toml`, parts in `signoff/derivative/`), the shared parts and the locked limits |
 | `doc/`        | specification, interface, design review, integration note |
 | `runs/`       | run table and records, layout, clock-tree and drop pictures, sign-off figures |
 | `tests/`      | the benches of the scan shift and four-state checks (`scan/`, `xstate/`), the carry table's unit bench (`carry_table/`), and in `cases/` the test inputs written by the project: planted faults and the readback and derivative mutants. No test file was taken from elsewhere, so there is no `tests/fixtures/` |
@@ -318,6 +399,8 @@ signs off that base alone.
 | `make release`       | the release run of the sign-off command, after `make signoff`, into `build/signoff_release-readback` (`build/signoff_release-compact-readback`) |
 | `make GRADE=1280 ...` | the same targets for the 1.28 GHz grade in `build/kanpur_sst_1280`, from the patched copy of `make GRADE=1280 grade-sources`; `signoff` and `release` also build release 1.2.1's release outline for the `frozen` check |
 | `make GRADE=1280 bench-release-period` | every bench run of the grade at 6.944 ns on its RTL and final netlist (an own check of the grade) |
+| `make DERIVATIVE=256x128 ...` | the same targets for the 256x128 derivative in `build/kanpur_sst_256x128`, from the copy of `make DERIVATIVE=256x128 derivative-sources`; `signoff` and `release` also build release 1.2.1's release outline for the `frozen` check, and `chip-top` mixes four copies of each version |
+| `make carry-table-proof` | the derivative's carry table proved against release 1.2's with each macro cut out |
 | `make DERIVATIVE=256x128 derivative-mutants` | the mutants of `tests/cases/mutants/derivative/` in the derivative's carry table and 256x128 wrapper, each against every bench run with the record check bound and against the carry table's unit bench, which must first pass on both the 256x128 and the release's 256x64 table. A mutant counts as caught when either bench fails, and the table shows which did. The locked testbench alone misses set 1 way 1 written with way 2's record, which the unit bench catches |
 | `make path-families` | failing endpoints of each mode and corner grouped by path family, against any mode constraints (`FAMILY_SDC`) |
 | `make ci`            | the test command (below) |
@@ -333,5 +416,8 @@ the flow through placement with its gate, the floorplan and scan check, the
 equivalence step and the early sign-off run, with the scan shift simulation
 of the release outline's placed chains. For the 1.28 GHz grade
 it runs the design, bench and coverage checks at the grade's reference
-period and the grade's flow through placement with the same steps. `.ci/run` calls it on a clean
+period and the grade's flow through placement with the same steps. For the
+256x128 derivative it runs the design, bench and coverage checks, the
+carry table proof, the derivative's mutants and its flow through
+placement. `.ci/run` calls it on a clean
 clone.
