@@ -963,4 +963,11 @@ The test top of run 32 placed four copies of the derivative and four of
 release 1.2.1 on the bump array of section 3. Each version's models and
 netlist were read under a cell name of their own, with their own
 parasitics and macro views, and each copy was judged against its own
-block. @@CHIPTOP@@
+block. The two abstracts are identical. The top routed every signal net
+(5,608 of 5,608) with no open and no router violation, every pad lay
+inside its copy and matched its block model, and the PLL ground and the
+``VDD_PLL`` isolation held in 8 of 8 copies. The model top, timed with the
+6,944 ps line reference, met every neighbour check. Its least hold slack
+is 21.9 ps on the derivative's copies and 6.0 ps on release 1.2.1's, both
+in shift at FF, and its least setup slack in func at SS is 474.2 ps and
+425.7 ps.

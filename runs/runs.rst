@@ -12,8 +12,11 @@ straps, run 22 rebuilt both for release 1.1.1, run 23 brought up the
 PLL_CONFIG readback patch, run 24 rebuilt and patched both for release
 1.2, run 25 tried the bump model with every pad inside the die, run 26
 rebuilt and patched both for release 1.2.1, run 27 timed release 1.2.1 at
-1.28 GHz, run 28 tried the layouts of the 1.28 GHz grade, and run 29
-signed off the grade for release 1.3. The stage column gives the last stage reached, or the verdict of a
+1.28 GHz, run 28 tried the layouts of the 1.28 GHz grade, run 29
+signed off the grade for release 1.3, run 30 read release 1.2.1's carry
+table as the plan of the 256x128 derivative, run 31 tried the
+derivative's column plans, and run 32 signed off the derivative for
+release 1.4. The stage column gives the last stage reached, or the verdict of a
 whole sign-off run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 26 ps
 setup uncertainty; hold is at FF. Figures before routing use ideal clocks
 and placement parasitics, and every figure rests on the abstract SRAM models
@@ -60,6 +63,10 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 28    grade, release pins         ECO          +8.7      0          +10.9     0         0      24,993     `28`_
 28    grade, gate copies split    clock tree   +18.0     0          +6.4      n/a       n/a    24,624     `28`_
 29    release 1.3, grade          passed       +6.6      0          +10.4     0         0      24,892     `29`_
+31    derivative, release plan    clock tree   +18.9     0          +5.7      n/a       n/a    24,511     `31`_
+31    derivative, set 1 mirrored  routed       +32.4     0          +7.2      0         0      24,811     `31`_
+31    derivative, inner columns   routed       +22.0     0          +7.8      0         0      24,745     `31`_
+32    release 1.4, derivative     passed       +28.9     0          +8.0      0         0      24,745     `32`_
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 
 .. _01: run01_first_synthesis.rst
@@ -90,3 +97,6 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 .. _27: run27_grade_miss.rst
 .. _28: run28_grade_attempts.rst
 .. _29: run29_release_1_3.rst
+.. _30: run30_derivative_plan.rst
+.. _31: run31_derivative_layout.rst
+.. _32: run32_release_1_4.rst

@@ -94,3 +94,22 @@ kanpur_sst_1280,setup_slack_ns,0.006604
 kanpur_sst_1280,synth_cells,52068
 kanpur_sst_1280,timed_endpoints,123962
 kanpur_sst_1280,wire_length_um,682246
+kanpur_sst_256x128,bench_clip_figures_per_clock,2
+kanpur_sst_256x128,bench_cycles,2098
+kanpur_sst_256x128,bench_lookup_latency_cycles,5
+kanpur_sst_256x128,bench_lookups_per_clock,1
+kanpur_sst_256x128,bench_steady_end_ns,1790.2
+kanpur_sst_256x128,bench_steady_start_ns,619.3
+kanpur_sst_256x128,cell_area_um2,10930.4
+kanpur_sst_256x128,core_area_um2,44305.9
+kanpur_sst_256x128,die_area_um2,45223.7
+kanpur_sst_256x128,excepted_endpoints,146
+kanpur_sst_256x128,exceptions,24
+kanpur_sst_256x128,hold_slack_ns,0.008021
+kanpur_sst_256x128,max_delays_ns,4.868
+kanpur_sst_256x128,period_ns,6.944
+kanpur_sst_256x128,power_mw,141.162
+kanpur_sst_256x128,setup_slack_ns,0.028851
+kanpur_sst_256x128,synth_cells,51497
+kanpur_sst_256x128,timed_endpoints,123862
+kanpur_sst_256x128,wire_length_um,624716

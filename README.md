@@ -15,7 +15,7 @@ section 18). Its RTL is release 1.2's with a new carry table and SRAM
 wrapper, and every cycle at the ports is unchanged. The release and
 compact outlines of release 1.2.1 and the 1.28 GHz grade of release 1.3
 stay as they are and rebuild byte for byte. Release 1.4 takes its figures
-from a clean checkout of commit `@@COMMIT@@` (run 32): both outlines and the
+from a clean checkout of commit `14734fc` (run 32): both outlines and the
 grade rebuilt their products, and the derivative's whole sign-off run and
 its release run ended in SIGNOFF PASS, with `tb/pending` empty (see
 [Status](#status)). Release 1.3 stands at commit `c8077b0` (run 29) and
@@ -58,11 +58,11 @@ so each is an estimate.
 | Starting utilization, aspect                   | 53% (compact 62%), 1.2 : 1 | 53.0% at the floorplan, 1.200 | 61.9% at the floorplan, 1.199 | 54.9% in the release outline (band 51 to 55%), 1.200 | 54.7% in the release outline (band 51 to 55%), 1.200 | floorplan, utilization_check |
 | Cells                                          | about 50,000          | 51,514 after synthesis of the patched RTL, 123 added to the layout | 51,514 and 123 | 52,068 after synthesis at 781.25 ps | 51,497 after synthesis, 8 carry and 4 buffer SRAM macros | sign-off size, frozen |
 | Power on the workload at SS                    | none set              | 141.7 mW (110.0 mW in macros)   | 141.0 mW (110.0 mW in macros)   | 157.4 mW (121.4 mW in macros) | 141.2 mW (109.7 mW in macros) | sign-off power |
-| Eight-copy test top, routing and neighbours    | clean, every check met | met, least hold +6.0 ps         | met, least hold +29.4 ps        | met, least hold +19.3 ps | @@TOPCELL@@ | make chip-top |
+| Eight-copy test top, routing and neighbours    | clean, every check met | met, least hold +6.0 ps         | met, least hold +29.4 ps        | met, least hold +19.3 ps | met with release 1.2.1, least hold +21.9 ps (derivative) and +6.0 ps | make chip-top |
 
 ## Status
 
-Release 1.4 takes its figures from commit `@@COMMIT@@`. On a clean clone of
+Release 1.4 takes its figures from commit `14734fc`. On a clean clone of
 that commit with an empty build folder (run 32), `make handoff-sums`,
 `make OUTLINE=compact handoff-sums` and `make GRADE=1280 handoff-sums`
 rebuilt the GDS, netlist and SPEF of release 1.2.1's two outlines and of
@@ -70,9 +70,14 @@ release 1.3's grade byte for byte. `make DERIVATIVE=256x128 signoff` built
 the derivative from synthesis to its hand-off views, built release
 1.2.1's release outline for the `frozen` check, and ran the whole sign-off
 command with `--record` and every own check, the carry table proof
-included. @@SIGNOFF@@ `make DERIVATIVE=256x128 release` then ran the
+included. It ended in SIGNOFF PASS with 30 checks passed, and every own
+check passed but the scan shift simulation, whose script named only the
+256x64 macro's model. Commit `d194698` takes the table macro's model, and
+on the same build the check then passed. `make DERIVATIVE=256x128 release` then ran the
 release bars with the derivative's 13 planted faults and its 13 committed
-views. @@RELEASE@@ `make DERIVATIVE=256x128 chip-top` placed four copies of
+views. Its first run failed only the planted fault `scan_shift_input_tied`,
+whose clean copy stopped on the same missing model, and it was repeated at
+`d194698` on the same build (run 32). `make DERIVATIVE=256x128 chip-top` placed four copies of
 the derivative and four of release 1.2.1 on one bump array. `signoff lock`
 passes, and `tb/pending` holds no row. The derivative's plan, its layout
 attempts and its sign-off stand in runs 30, 31 and 32.
@@ -232,6 +237,9 @@ tools/README.rst.
 
 Known weaknesses are listed here, since no check fails on them.
 
+* The four-state reset check reads `design.json`, so in the derivative's
+  own checks it judged the frozen RTL with the 256x64 carry table, not the
+  derivative's sources (run 32).
 * The derivative's power and drop rest on the abstract 256x128 model,
   which states the same power as one 256x64 macro, and on the 6.2 mW added
   per macro to count the carry table as in release 1.2.1. Both are
