@@ -1252,3 +1252,24 @@ Consumer, added to the abstract power       Power (mW)
 
 The drop is judged with release 1.2.1's pads (section 13.1) at 2% on VDD,
 VSS and ``VDD_PLL``.
+
+18.6 Figures that differ from the release
+-----------------------------------------
+
+The table lists every figure of the derivative that differs from release
+1.2.1's release outline, from the sign-off run of run 32. Every other
+figure of this specification holds as written. The SRAM figures rest on
+the abstract SRAM models and are estimates.
+
+=========================================  ====================  ====================
+Figure                                     Release 1.2.1         Derivative
+=========================================  ====================  ====================
+SRAM macros                                20                    12
+SRAM macro area, with the PLL halo (um2)   13,934                13,934
+SRAM clock pins                            24                    16
+cells after synthesis                      51,514                51,497
+utilization at the floorplan              53.0%                 53.1%
+core insertion at SS                       342.1 ps              335.6 ps
+core skew at SS                            61.3 ps               43.4 ps
+power on the workload at SS                141.7 mW              141.2 mW
+=========================================  ====================  ====================
