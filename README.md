@@ -80,7 +80,11 @@ whose clean copy stopped on the same missing model, and it was repeated at
 `d194698` on the same build (run 32). `make DERIVATIVE=256x128 chip-top` placed four copies of
 the derivative and four of release 1.2.1 on one bump array. `signoff lock`
 passes, and `tb/pending` holds no row. The derivative's plan, its layout
-attempts and its sign-off stand in runs 30, 31 and 32.
+attempts and its sign-off stand in runs 30, 31 and 32. The test command
+passed on a clean clone of `8162bc5` with an empty home folder and
+`CI=true` in 2,455 s, run beside the release builds; it now also builds
+the derivative through placement with its bench, coverage, proof and
+mutants.
 
 The changes since release 1.3 are listed below. The two outlines, the
 grade, their views, the testbench, the model and the bench patch are
