@@ -184,7 +184,40 @@ setup / hold, flat func SS  506.8 / 124.9           456.1 / 74.5
 
 .. image:: eight_copy_top_mixed_256x128.png
 
-6 Not run
+6 Function and proof
+====================
+
+Every bench run of the derivative compared its carry records at the
+256x128 macros, through the derivative's bind of the record check.
+
+==============================  ========  ==============================  ========
+Run                             Records   Run                             Records
+==============================  ========  ==============================  ========
+workload                        1,249     bypass                          73
+seams                           22        lock_loss                       213
+overflow                        1,809     resets_alone                    190
+markers                         70        resets_together                 151
+backpressure, seed 2            117       random_start                    36
+axi                             50        scan_capture                    26
+==============================  ========  ==============================  ========
+
+Without the bind, a run ends with "carry record checker bound to 0 of 16
+carry macros". Coverage reached 100% of lines and branches with no
+exclusion. ``make DERIVATIVE=256x128 derivative-mutants`` caught 11 of 11
+mutants of the carry table and the wrapper, one of them (set 1 way 1
+written with way 2's record) by the carry table's unit bench alone.
+
+``make carry-table-proof`` proved the derivative's carry table equal to
+release 1.2's both ways (2,645 points, 1,415 outputs, 2,971 registers and
+clock gates) with every SRAM macro cut out: each 256x128 macro stands as
+two 256x64 boxes under the release's instance names, so clock, enable,
+write, address and both write words are compared at every release macro
+and the read words are mapped one to one. The macro itself, that one
+256x128 macro stores and returns a row as two 256x64 macros do, and its
+read timing rest on the bench and on sign-off. The proof fails on two
+write bits swapped and on the words exchanged on one macro.
+
+7 Not run
 =========
 
 The four-state reset check (``xstate-check``) reads the sources of
