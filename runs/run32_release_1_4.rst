@@ -201,8 +201,9 @@ backpressure, seed 2            117       random_start                    36
 axi                             50        scan_capture                    26
 ==============================  ========  ==============================  ========
 
-Without the bind, a run ends with "carry record checker bound to 0 of 16
-carry macros". Coverage reached 100% of lines and branches with no
+Every ``gatesim`` run on the synthesized and the final netlist printed
+the same count as the RTL run. Without the bind, a run ends with "carry
+record checker bound to 0 of 16 carry macros" (run 31). Coverage reached 100% of lines and branches with no
 exclusion. ``make DERIVATIVE=256x128 derivative-mutants`` caught 11 of 11
 mutants of the carry table and the wrapper, one of them (set 1 way 1
 written with way 2's record) by the carry table's unit bench alone.
