@@ -158,7 +158,16 @@ missing 256x128 model as the scan shift check. The other 12 faults were
 caught, among them ``bench_record_y_bottom`` ("y_bottom is 'h") and
 ``bench_words_swapped_256x128`` ("tag is 'h") by the record check's own
 message, and ``rebuilt`` found the 13 committed views equal to the build.
-The release run was repeated at commit ``d194698`` on the same build.
+The release run was repeated at commit ``d194698`` on the same build and
+ended in SIGNOFF PASS.
+
+::
+
+  PASS  rebuilt      13 of 13 items passed
+  PASS  frozen       5 of 5 items passed
+  PASS  faults       13 of 13 items passed
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS kanpur_sst_256x128: 32 passed; not applicable: antenna, levels
 
 5 Mixed eight-copy top
 ======================

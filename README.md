@@ -76,8 +76,10 @@ check passed but the scan shift simulation, whose script named only the
 on the same build the check then passed. `make DERIVATIVE=256x128 release` then ran the
 release bars with the derivative's 13 planted faults and its 13 committed
 views. Its first run failed only the planted fault `scan_shift_input_tied`,
-whose clean copy stopped on the same missing model, and it was repeated at
-`d194698` on the same build (run 32). `make DERIVATIVE=256x128 chip-top` placed four copies of
+whose clean copy stopped on the same missing model. Repeated at `d194698`
+on the same build, it ended in SIGNOFF PASS with 32 checks, 13 of 13
+planted faults caught, 13 of 13 committed views equal to the build and 21
+of 21 recorded figures unchanged (run 32). `make DERIVATIVE=256x128 chip-top` placed four copies of
 the derivative and four of release 1.2.1 on one bump array. `signoff lock`
 passes, and `tb/pending` holds no row. The derivative's plan, its layout
 attempts and its sign-off stand in runs 30, 31 and 32. The test command
