@@ -167,7 +167,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl Makefile tools/tools.mk
+# A layout stage depends on the flow's common scripts and on the settings
+# that make passes to it, not on the text of this file, so an edit to a
+# target or a check reruns no stage.
+FLOW_COMMON   := flow/setup.tcl flow/settings.tcl tools/tools.mk
+FLOW_SETTINGS := $(foreach name,DESIGN OUTLINE GRADE DERIVATIVE TABLE_MACRO REFERENCE_PERIOD_PS PLATFORM_DIR \
+                   TECH_LEF CELL_LEFS CELL_LIBS_SS CELL_LIBS_FF MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF \
+                   SDC_PREFIX SDC_FUNC SDC_HELPER_DIR,$(name)=$($(name)))
 
 .PHONY: synth floorplan place cts route eco finish supply signoff early ci-flow check-floorplan clean
 
@@ -195,7 +201,7 @@ define layout_stage
 $(1): $(BUILD_DIR)/$(1).odb
 
 $(BUILD_DIR)/$(1).sum: FORCE $(2)
-	$$(call stamp,$$@,$(2) $(SDC_FUNC) $(PLL_LEF) $(3) $(FLOW_COMMON),$(THREADS) $(MACRO_LEFS) $(MACRO_LIBS_SS))
+	$$(call stamp,$$@,$(2) $(SDC_FUNC) $(PLL_LEF) $(3) $(FLOW_COMMON),$(THREADS) $(FLOW_SETTINGS))
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
 	$$(call run_router,flow/$(1).tcl,$(LOG_DIR)/$(1).log)

@@ -68,7 +68,7 @@ $(BUILD_DIR)/patch_plan.tcl: $(BUILD_DIR)/synth.v $(BASE_DIR)/final.v $(BASE_DIR
 	mv $@.new $@
 
 $(BUILD_DIR)/patch.sum: FORCE $(BUILD_DIR)/patch_plan.tcl $(BASE_DIR)/supply.odb
-	$(call stamp,$@,$(BUILD_DIR)/patch_plan.tcl $(BASE_DIR)/supply.odb $(ECO_RTL) flow/patch.tcl $(FLOW_COMMON),$(THREADS))
+	$(call stamp,$@,$(BUILD_DIR)/patch_plan.tcl $(BASE_DIR)/supply.odb $(ECO_RTL) flow/patch.tcl $(FLOW_COMMON),$(THREADS) $(FLOW_SETTINGS))
 
 $(BUILD_DIR)/patch.odb: $(BUILD_DIR)/patch.sum
 	BASE_DIR=$(BASE_DIR) $(call run_router,flow/patch.tcl,$(LOG_DIR)/patch.log)
