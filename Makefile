@@ -151,6 +151,13 @@ ifneq ($(DERIVATIVE),)
 include flow/derivative.mk
 endif
 
+# Release 1.4.1 mends every delivered layout: the readback patch's and
+# those of the grade and the derivative.
+MEND := $(if $(or $(VARIANT),$(filter-out none,$(ECO))),powerup,none)
+ifneq ($(MEND),none)
+include flow/mend.mk
+endif
+
 # ======================================================================
 # Content stamps
 # ======================================================================
