@@ -39,3 +39,51 @@ endif
 mend-sources: $(MEND_SOURCE_DIR)/design.json
 
 MEND_RTL := $(patsubst $(BUILD_DIR)/src/%,$(MEND_SOURCE_DIR)/%,$(if $(VARIANT),$(SYNTH_RTL),$(addprefix $(BUILD_DIR)/src/,$(SYNTH_RTL))))
+
+# ======================================================================
+# Synthesis of the mended RTL
+# ======================================================================
+
+# The mended netlist is the reference of the sign-off equivalence run,
+# and the mend copies its cones of the endpoints into the layout.
+MEND_DIR       := $(BUILD_DIR)/mend
+MEND_ENDPOINTS := eco/powerup_endpoints.txt
+
+$(MEND_DIR)/synth.sum: FORCE $(MEND_SOURCE_DIR)/design.json
+	$(call stamp,$@,$(MEND_RTL) $(SDC_FUNC) tools/synth.tcl $(PLL_LIB_SS),$(THREADS) $(CELL_LIBS_SS) $(MACRO_LIBS_SS))
+
+$(MEND_DIR)/synth.v: $(MEND_DIR)/synth.sum
+	@mkdir -p $(MEND_DIR)/reports
+	BUILD_DIR=$(MEND_DIR) REPORT_DIR=$(MEND_DIR)/reports RTL_FILES="$(MEND_RTL)" \
+	  $(call run_synthesis,$(LOG_DIR)/mend_synth.log)
+
+.PHONY: mend-synth
+mend-synth: $(MEND_DIR)/synth.v
+
+# ======================================================================
+# Mend stage
+# ======================================================================
+
+$(MEND_DIR)/plan.tcl: $(MEND_DIR)/synth.v $(MEND_ENDPOINTS) flow/mend_plan.py flow/eco_plan.py
+	python3 flow/mend_plan.py --new $< --endpoints $(MEND_ENDPOINTS) --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $@.new --report $(REPORT_DIR)/mend_plan.rpt
+	mv $@.new $@
+
+MEND_BASE_DB := $(FINAL_DB)
+
+$(BUILD_DIR)/mend.sum: FORCE $(MEND_DIR)/plan.tcl $(MEND_BASE_DB)
+	$(call stamp,$@,$(MEND_DIR)/plan.tcl $(MEND_BASE_DB) flow/mend.tcl $(PLL_LIB_FF) $(FLOW_COMMON),$(THREADS) $(FLOW_SETTINGS))
+
+$(BUILD_DIR)/mend.odb: $(BUILD_DIR)/mend.sum
+	MEND_BASE_DB=$(MEND_BASE_DB) MEND_PLAN=$(MEND_DIR)/plan.tcl $(call run_router,flow/mend.tcl,$(LOG_DIR)/mend.log)
+
+.PHONY: mend
+mend: $(BUILD_DIR)/mend.odb
+
+FINAL_DB := $(BUILD_DIR)/mend.odb
+
+# The scan chains, the four-state run and the sign-off read the mended
+# netlist and RTL.
+SCAN_DB := $(FINAL_DB)
+export RTL_DIR := $(MEND_SOURCE_DIR)/rtl
+xstate-check: $(MEND_SOURCE_DIR)/design.json
