@@ -308,7 +308,8 @@ endif
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-function-check: $(if $(ECO_SUFFIX),eco-sources) $(if $(GRADE),grade-sources) $(if $(DERIVATIVE),derivative-sources)
+function-check: $(if $(ECO_SUFFIX),eco-sources) $(if $(GRADE),grade-sources) $(if $(DERIVATIVE),derivative-sources) \
+                $(if $(filter-out none,$(MEND)),mend-sources)
 	$(SIGNOFF_RUN) --only $(FUNCTION_CHECKS) --out build/signoff_function$(RUN_SUFFIX)
 
 ifeq ($(ECO),none)

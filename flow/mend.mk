@@ -87,3 +87,7 @@ FINAL_DB := $(BUILD_DIR)/mend.odb
 SCAN_DB := $(FINAL_DB)
 export RTL_DIR := $(MEND_SOURCE_DIR)/rtl
 xstate-check: $(MEND_SOURCE_DIR)/design.json
+
+# The bench at the release reference period runs the mended copy.
+BENCH_DESIGN := $(MEND_SOURCE_DIR)/design.json
+bench-release-period bench-release-period-rtl: $(MEND_SOURCE_DIR)/design.json

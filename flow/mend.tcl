@@ -51,11 +51,56 @@ proc register_net {name pin} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "mend: $name has no connected pin $pin"
   }
-  return [$iterm getNet]
+  set net [$iterm getNet]
+
+  # The divider's output carries the control clock, and its toggle logic
+  # hangs behind the buffer that the clock tree stage put there.
+  if {$name eq $::divider_instance} {
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {[$load isInputSignal] && [string match divider_load_buffer* [$load_inst getName]]} {
+        return [[$load_inst findITerm Y] getNet]
+      }
+    }
+    error "mend: no toggle logic buffer behind $name"
+  }
+  return $net
+}
+
+# A register or port output reaches the layout's logic through buffers
+# of the same value, and a gate takes the copy nearest to its endpoint.
+proc nearest_copy {net x y} {
+  set best      $net
+  set best_gap  ""
+  set queue     [list $net]
+  set seen      [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] ix iy
+      set gap [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best_gap eq "" || $gap < $best_gap} {
+        set best     $current
+        set best_gap $gap
+      }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set copy [[$inst findITerm Y] getNet]
+        if {$copy ne "NULL" && [$copy getSigType] eq "SIGNAL"} {
+          lappend queue $copy
+        }
+      }
+    }
+  }
+  return $best
 }
 
 proc plan_net {key} {
-  global plan_nets net_count
+  global plan_nets net_count source_xy
   if {[dict exists $plan_nets $key]} {
     return [dict get $plan_nets $key]
   }
@@ -66,10 +111,10 @@ proc plan_net {key} {
       incr net_count
     }
     pin {
-      set net [register_net [lindex $key 1] [lindex $key 2]]
+      set net [nearest_copy [register_net [lindex $key 1] [lindex $key 2]] {*}[dict get $source_xy $key]]
     }
     port {
-      set net [[$block findBTerm [lindex $key 1]] getNet]
+      set net [nearest_copy [[$block findBTerm [lindex $key 1]] getNet] {*}[dict get $source_xy $key]]
     }
     default {
       error "mend: unknown net key $key"
@@ -83,6 +128,58 @@ proc plan_net {key} {
 # ======================================================================
 # Gates and endpoints
 # ======================================================================
+
+# Each register or port of a cone is taken near the mean of the
+# endpoints that it serves.
+set drivers [dict create]
+foreach entry $mend_cells {
+  lassign $entry name master_name connections
+  set master [$db findMaster $master_name]
+  foreach connection $connections {
+    lassign $connection pin key
+    if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict set drivers $key $connections
+    }
+  }
+}
+
+set served [dict create]
+foreach entry $mend_endpoints {
+  lassign $entry name pin key
+  lassign [[[find_inst $name] findITerm $pin] getAvgXY] found x y
+  if {!$found} {
+    lassign [[find_inst $name] getLocation] x y
+  }
+  set queue [list $key]
+  set seen  [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    if {[lindex $current 0] ne "new"} {
+      dict lappend served $current [list $x $y]
+      continue
+    }
+    foreach connection [dict get $drivers $current] {
+      lassign $connection pin_name input
+      if {$input ne $current} {
+        lappend queue $input
+      }
+    }
+  }
+}
+set source_xy [dict create]
+dict for {key points} $served {
+  set xs 0
+  set ys 0
+  foreach point $points {
+    set xs [expr {$xs + [lindex $point 0]}]
+    set ys [expr {$ys + [lindex $point 1]}]
+  }
+  dict set source_xy $key [list [expr {$xs / [llength $points]}] [expr {$ys / [llength $points]}]]
+}
 
 set new_insts {}
 foreach entry $mend_cells {

@@ -6,7 +6,7 @@ include  = ["signoff/kanpur_sst_1280.limits.toml", "signoff/kanpur_sst.common.to
             "signoff/grade/modes_1280.toml", "signoff/grade/files_1280.toml",
             "signoff/grade/faults_1280.toml", "signoff/outline/release_grid.toml"]
 name     = "kanpur_sst_1280"
-design   = "design_1280.json"
+design   = "build/kanpur_sst_1280/src_mend/design.json"
 patience = 3
 
 # The grade is a new implementation of release 1.2's function, the

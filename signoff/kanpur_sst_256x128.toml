@@ -7,7 +7,7 @@ include  = ["signoff/kanpur_sst_256x128.limits.toml", "signoff/kanpur_sst.common
             "signoff/derivative/files_256x128.toml", "signoff/derivative/faults_256x128.toml",
             "signoff/outline/release_grid.toml"]
 name     = "kanpur_sst_256x128"
-design   = "design_256x128.json"
+design   = "build/kanpur_sst_256x128/src_mend/design.json"
 patience = 3
 
 # The derivative is release 1.2's function, the PLL_CONFIG readback

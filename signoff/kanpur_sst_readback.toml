@@ -39,7 +39,7 @@ release = true
 [[fault]]
 name    = "bench_record_y_bottom"
 patch   = "tests/cases/faults/record_y_bottom.patch"
-build   = "make eco-sources"
+build   = "make mend-sources"
 fails   = "bench"
 release = true
 
@@ -47,6 +47,6 @@ release = true
 # since that RTL reads back the last written value.
 [[fault]]
 name    = "bench_readback_on_frozen_rtl"
-build   = "make eco-sources ECO_PATCHES=eco/readback_bench.patch"
+build   = "make mend-sources ECO_PATCHES=eco/readback_bench.patch MEND_PATCHES=eco/powerup_bench.patch"
 fails   = "bench"
 release = true

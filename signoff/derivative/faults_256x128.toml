@@ -11,7 +11,7 @@
 [[fault]]
 name    = "xstate_bvalid_without_reset"
 patch   = "tests/cases/faults/bvalid_without_reset.patch"
-build   = "make DERIVATIVE=256x128 derivative-sources"
+build   = "make DERIVATIVE=256x128 mend-sources"
 command = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk xstate-check"
 says    = "FAIL: unknown control outputs in mode func bypass shift"
 release = true
@@ -23,7 +23,7 @@ release = true
 [[fault]]
 name    = "bench_record_y_bottom"
 patch   = "tests/cases/faults/record_y_bottom.patch"
-build   = "make DERIVATIVE=256x128 derivative-sources"
+build   = "make DERIVATIVE=256x128 mend-sources"
 command = "make DERIVATIVE=256x128 BENCH_JOBS=1 bench-release-period-rtl"
 says    = "y_bottom is 'h"
 release = true
@@ -34,7 +34,7 @@ release = true
 [[fault]]
 name    = "bench_words_swapped_256x128"
 patch   = "tests/cases/faults/words_swapped_256x128.patch"
-build   = "make DERIVATIVE=256x128 derivative-sources"
+build   = "make DERIVATIVE=256x128 mend-sources"
 command = "make DERIVATIVE=256x128 BENCH_JOBS=1 bench-release-period-rtl"
 says    = "tag is 'h"
 release = true
@@ -43,7 +43,7 @@ release = true
 # since that RTL reads back the last written value.
 [[fault]]
 name    = "bench_readback_on_frozen_rtl"
-build   = "make DERIVATIVE=256x128 derivative-sources DERIVATIVE_PATCHES=eco/readback_bench.patch"
+build   = "make DERIVATIVE=256x128 mend-sources DERIVATIVE_PATCHES=eco/readback_bench.patch MEND_PATCHES=eco/powerup_bench.patch"
 fails   = "bench"
 release = true
 
@@ -67,10 +67,10 @@ release = true
 # chain its full length.
 [[fault]]
 name    = "scan_shift_input_tied"
-build   = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst_256x128/checks_sim/scan/netlist.v -o build/kanpur_sst_256x128/place.odb && python3 tests/cases/faults/scan_input_tied.py build/kanpur_sst_256x128/checks_sim/scan/netlist.v"
-command = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check -o build/kanpur_sst_256x128/place.odb"
+build   = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst_256x128/checks_sim/scan/netlist.v -o build/kanpur_sst_256x128/mend.odb && python3 tests/cases/faults/scan_input_tied.py build/kanpur_sst_256x128/checks_sim/scan/netlist.v"
+command = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check -o build/kanpur_sst_256x128/mend.odb"
 says    = "FAIL: scan shift"
-needs   = ["build/kanpur_sst_256x128/place.odb"]
+needs   = ["build/kanpur_sst_256x128/mend.odb"]
 release = true
 
 [[fault]]

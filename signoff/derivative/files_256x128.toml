@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 [files]
-synth = "build/kanpur_sst_256x128/synth.v"
+synth = "build/kanpur_sst_256x128/mend/synth.v"
 def   = "build/kanpur_sst_256x128/final.def"
 gds   = "build/kanpur_sst_256x128/final.gds"
 

@@ -11,7 +11,7 @@
 [[fault]]
 name    = "xstate_bvalid_without_reset"
 patch   = "tests/cases/faults/bvalid_without_reset.patch"
-build   = "make GRADE=1280 grade-sources"
+build   = "make GRADE=1280 mend-sources"
 command = "make GRADE=1280 -f Makefile -f tests/cases/faults/faults.mk xstate-check"
 says    = "FAIL: unknown control outputs in mode func bypass shift"
 release = true
@@ -21,7 +21,7 @@ release = true
 [[fault]]
 name    = "bench_record_y_bottom"
 patch   = "tests/cases/faults/record_y_bottom.patch"
-build   = "make GRADE=1280 grade-sources"
+build   = "make GRADE=1280 mend-sources"
 fails   = "bench"
 release = true
 
@@ -29,7 +29,7 @@ release = true
 # since that RTL reads back the last written value.
 [[fault]]
 name    = "bench_readback_on_frozen_rtl"
-build   = "make GRADE=1280 grade-sources GRADE_PATCHES=eco/readback_bench.patch"
+build   = "make GRADE=1280 mend-sources GRADE_PATCHES=eco/readback_bench.patch MEND_PATCHES=eco/powerup_bench.patch"
 fails   = "bench"
 release = true
 
@@ -53,10 +53,10 @@ release = true
 # chain its full length.
 [[fault]]
 name    = "scan_shift_input_tied"
-build   = "make GRADE=1280 -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst_1280/checks_sim/scan/netlist.v -o build/kanpur_sst_1280/place.odb && python3 tests/cases/faults/scan_input_tied.py build/kanpur_sst_1280/checks_sim/scan/netlist.v"
-command = "make GRADE=1280 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check -o build/kanpur_sst_1280/place.odb"
+build   = "make GRADE=1280 -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst_1280/checks_sim/scan/netlist.v -o build/kanpur_sst_1280/mend.odb && python3 tests/cases/faults/scan_input_tied.py build/kanpur_sst_1280/checks_sim/scan/netlist.v"
+command = "make GRADE=1280 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check -o build/kanpur_sst_1280/mend.odb"
 says    = "FAIL: scan shift"
-needs   = ["build/kanpur_sst_1280/place.odb"]
+needs   = ["build/kanpur_sst_1280/mend.odb"]
 release = true
 
 [[fault]]

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 [files]
-synth = "build/kanpur_sst_1280/synth.v"
+synth = "build/kanpur_sst_1280/mend/synth.v"
 def   = "build/kanpur_sst_1280/final.def"
 gds   = "build/kanpur_sst_1280/final.gds"
 

@@ -3,16 +3,16 @@
 # ----------------------------------------------------------------------
 
 name   = "kanpur_sst-readback"
-design = "build/kanpur_sst-readback/src/design.json"
+design = "build/kanpur_sst-readback/src_mend/design.json"
 
 # ======================================================================
 # Built files
 # ======================================================================
 
-# The synthesis of the patched RTL is the reference of equiv, and the
-# design's RTL is the patched copy.
+# The synthesis of the mended RTL is the reference of equiv, and the
+# design's RTL is the mended copy.
 [files]
-synth = "build/kanpur_sst-readback/synth.v"
+synth = "build/kanpur_sst-readback/mend/synth.v"
 def   = "build/kanpur_sst-readback/final.def"
 gds   = "build/kanpur_sst-readback/final.gds"
 
@@ -115,10 +115,10 @@ release = true
 # chain its full length.
 [[fault]]
 name    = "scan_shift_input_tied"
-build   = "make -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst-readback/checks_sim/scan/netlist.v -o build/kanpur_sst-readback/patch.odb && python3 tests/cases/faults/scan_input_tied.py build/kanpur_sst-readback/checks_sim/scan/netlist.v"
-command = "make -f Makefile -f tests/cases/faults/faults.mk scan-shift-check -o build/kanpur_sst-readback/patch.odb"
+build   = "make -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst-readback/checks_sim/scan/netlist.v -o build/kanpur_sst-readback/mend.odb && python3 tests/cases/faults/scan_input_tied.py build/kanpur_sst-readback/checks_sim/scan/netlist.v"
+command = "make -f Makefile -f tests/cases/faults/faults.mk scan-shift-check -o build/kanpur_sst-readback/mend.odb"
 says    = "FAIL: scan shift"
-needs   = ["build/kanpur_sst-readback/patch.odb"]
+needs   = ["build/kanpur_sst-readback/mend.odb"]
 release = true
 
 [[fault]]
