@@ -72,6 +72,7 @@ proc register_net {name pin} {
 proc nearest_copy {net x y} {
   set best      $net
   set best_gap  ""
+  set best_xy   [list $x $y]
   set queue     [list $net]
   set seen      [dict create]
   while {[llength $queue] > 0} {
@@ -87,6 +88,7 @@ proc nearest_copy {net x y} {
       if {$best_gap eq "" || $gap < $best_gap} {
         set best     $current
         set best_gap $gap
+        set best_xy  [list $ix $iy]
       }
       if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         set copy [[$inst findITerm Y] getNet]
@@ -96,7 +98,28 @@ proc nearest_copy {net x y} {
       }
     }
   }
-  return $best
+  return [list $best $best_xy]
+}
+
+# A source of many new gates drives them through a buffer of its own,
+# placed where its copy comes nearest to them, so that the long wire to
+# the gates loads neither a weak repair buffer nor a port.
+proc source_net {net key} {
+  global source_xy source_loads buffered net_count
+  lassign [nearest_copy $net {*}[dict get $source_xy $key]] copy xy
+  if {[dict get $source_loads $key] < 4} {
+    return $copy
+  }
+  set block  [ord::get_db_block]
+  set name   mend_buffer_[llength $buffered]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $copy
+  set net [odb::dbNet_create $block mend_net_$net_count]
+  incr net_count
+  [$buffer findITerm Y] connect $net
+  lappend buffered [list $buffer $xy]
+  touch $copy
+  return $net
 }
 
 proc plan_net {key} {
@@ -111,10 +134,10 @@ proc plan_net {key} {
       incr net_count
     }
     pin {
-      set net [nearest_copy [register_net [lindex $key 1] [lindex $key 2]] {*}[dict get $source_xy $key]]
+      set net [source_net [register_net [lindex $key 1] [lindex $key 2]] $key]
     }
     port {
-      set net [nearest_copy [[$block findBTerm [lindex $key 1]] getNet] {*}[dict get $source_xy $key]]
+      set net [source_net [[$block findBTerm [lindex $key 1]] getNet] $key]
     }
     default {
       error "mend: unknown net key $key"
@@ -139,6 +162,19 @@ foreach entry $mend_cells {
     lassign $connection pin key
     if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
       dict set drivers $key $connections
+    }
+  }
+}
+
+set source_loads [dict create]
+set buffered     {}
+foreach entry $mend_cells {
+  lassign $entry name master_name connections
+  set master [$db findMaster $master_name]
+  foreach connection $connections {
+    lassign $connection pin key
+    if {[[$master findMTerm $pin] getIoType] ne "OUTPUT"} {
+      dict incr source_loads $key
     }
   }
 }
@@ -212,7 +248,10 @@ foreach entry $mend_endpoints {
   }
   dict set endpoint_xy [$net getName] [list $x $y]
 }
-puts "mend: [llength $mend_cells] gates added, [llength $mend_endpoints] pins moved"
+foreach entry $buffered {
+  lappend new_insts [lindex $entry 0]
+}
+puts "mend: [llength $mend_cells] gates and [llength $buffered] buffers added, [llength $mend_endpoints] pins moved"
 
 # ======================================================================
 # Dead logic
@@ -317,11 +356,20 @@ proc cone_location {inst} {
   error "mend: [$inst getName] reaches no endpoint"
 }
 
+set buffer_xy [dict create]
+foreach entry $buffered {
+  dict set buffer_xy [[lindex $entry 0] getName] [lindex $entry 1]
+}
+
 remove_fillers
 
 set kept_status [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $new_names [$inst getName]]} {
+  if {[dict exists $buffer_xy [$inst getName]]} {
+    lassign [dict get $buffer_xy [$inst getName]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  } elseif {[dict exists $new_names [$inst getName]]} {
     lassign [cone_location $inst] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED

@@ -81,12 +81,6 @@ reason = "held PLL request data, stable while the request is high and captured o
 
 [[crossing]]
 scheme = "static"
-from   = ["u_pll_control.pll_fb_div", "u_pll_control.pll_bw_sel", "u_pll_control.pll_enable"]
-to     = ["u_pll.fb_div", "u_pll.bw_sel", "u_pll.enable"]
-reason = "the PLL settings change only on an accepted request in bypass mode and at reference reset, and the PLL's view times them to its reference clock"
-
-[[crossing]]
-scheme = "static"
 from   = ["pll_bypass"]
 reason = "pll_bypass changes only while the core and control resets are asserted"
 

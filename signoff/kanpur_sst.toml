@@ -13,6 +13,19 @@ patience = 3
 outline = "release"
 
 # ======================================================================
+# PLL settings in shift
+# ======================================================================
+
+# Release 1.1.1 drives the PLL pins from the setting registers, which are
+# scan flip-flops on scan_clk in shift. Every mended layout holds the
+# pins at the reset setting while scan_mode is 1, so no crossing is left.
+[[crossing]]
+scheme = "static"
+from   = ["u_pll_control.pll_fb_div", "u_pll_control.pll_bw_sel", "u_pll_control.pll_enable"]
+to     = ["u_pll.fb_div", "u_pll.bw_sel", "u_pll.enable"]
+reason = "the PLL settings change only on an accepted request in bypass mode and at reference reset, and the PLL's view times them to its reference clock"
+
+# ======================================================================
 # Faults in the own checks
 # ======================================================================
 

@@ -20,16 +20,17 @@ gds   = "build/kanpur_sst-readback/final.gds"
 # Functional patch
 # ======================================================================
 
-# The patch adds cells in free sites of the routed release 1.1.1 block,
-# which make rebuilds from the frozen sources, and routes only the nets
-# that it touches. Fillers near the new cells give way and are placed
-# again, so the base layers change.
+# The readback patch and then the power-up mend add cells in free sites
+# of the routed release 1.1.1 block, which make rebuilds from the frozen
+# sources, and route only the nets that they touch. Fillers near the new
+# cells give way and are placed again, so the base layers change. The
+# mend removes the two gates of the divider's old toggle logic.
 [frozen]
 start  = "build/kanpur_sst/final.def"
 keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-except = ["u_ctrl_regs.g_setting*", "u_ctrl_regs.setting_last*", "u_ctrl_regs.setting_copy*"]
-reason = "the 45 flip-flops of the setting readback are new sinks of the control clock, hung on leaf nets of its tree"
+except = ["u_ctrl_regs.g_setting*", "u_ctrl_regs.setting_last*", "u_ctrl_regs.setting_copy*", "_088163_", "_055114_"]
+reason = "the 45 flip-flops of the setting readback are new sinks of the control clock, hung on leaf nets of its tree, and the mend removes the OA33 and inverter that fed the divider's D pin"
 
 # ======================================================================
 # Committed hand-off views
