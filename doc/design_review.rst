@@ -227,7 +227,8 @@ clock structure or the constraints, not a limit or a measuring point.
 
 The mutants check of the release 1.0 sign-off run left one mutant alive,
 and the case stands in release 1.0.1, whose RTL is that of release 1.0.
-Release 1.2 fixes the second case below.
+Release 1.2 fixes the second case below, and release 1.4.1 the third and
+fourth.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +266,35 @@ Release 1.2 fixes the second case below.
      - ``+test=bypass``, whose readback section fails on the frozen RTL
        (planted fault ``bench_readback_on_frozen_rtl``), and the nine
        mutants of ``make readback-mutants``
+   * - F3
+     - Power-up in functional mode with every register at a random value.
+       The core-side copy of ``ctrl_rst_n`` and its first two hold stages
+       are 0 at the first core edge and the divider register is 0, so the
+       divider stops at once, while the control reset register holds its
+       power-up 1. ``axi_clk`` never rises while ``ctrl_rst_n`` is held, the
+       AXI readies and valids show their power-up values after the 64
+       trap clock edges, and at the first ``axi_clk`` edge after the
+       release ``axi_bvalid`` and ``axi_rvalid`` are high, so the bridge
+       takes responses that it never asked for. 15 of 300 random power-ups
+       gave no control edge in reset.
+     - high
+     - Fixed in release 1.4.1 as a mend of every layout (specification,
+       sections 8, 10.4 and 12.4). The divider stops only while the control
+       reset register holds 0, which gates every ready and valid low.
+     - the start-up checks of every bench run, ``make powerup-check`` from
+       random starts and from the failing state, planted fault
+       ``powerup_on_release_1_2_1``
+   * - F4
+     - Scan shift and capture. ``u_pll_control.pll_enable``, ``pll_fb_div``
+       and ``pll_bw_sel`` are scan flip-flops on ``scan_clk`` and drive the
+       PLL pins directly, so every scan load passes the pins: fb_div takes
+       0 and 9 to 63 and enable toggles, at ``scan_clk`` edges that are
+       asynchronous to the reference edge that samples them.
+     - medium
+     - Fixed in release 1.4.1 (specification, sections 11 and 12.4). While
+       ``scan_mode`` is 1 the pins take enable 0, fb_div 8 and bw_sel 0.
+     - ``make scan-shift-check``, which watches the PLL pins through shift
+       and capture, planted fault ``scan_pll_pins_free``
 
 5 Compact outline review
 ========================

@@ -341,6 +341,13 @@ way. ``pll_bypass`` may change only while ``core_rst_n`` and ``ctrl_rst_n``
 are asserted, ``scan_mode`` only while all three resets are, and the
 neighbours must then be idle, because the forwarded clocks switch too.
 
+From release 1.4.1 the PLL sees a fixed setting in scan. While ``scan_mode``
+is 1 its pins hold enable 0, fb_div 8 and bw_sel 0, whatever the scan chains
+load, so the PLL is off and its lock low through shift and capture. After
+a scan test
+the chip clears ``scan_mode`` with all three resets asserted and starts the
+block as below, and ``ref_rst_n`` restores the reset setting.
+
 The resets are asynchronous and active low, and each is synchronized by
 three flip-flops on the clock of its domain. Every reset must stay asserted
 for at least 8 reference cycles (55.6 ns) while the clock of its domain runs.
@@ -354,7 +361,10 @@ and 10.3).
 3. Release ``core_rst_n`` and ``ctrl_rst_n`` once ``trap_in_clk`` and
    ``trap_out_clk``, which start at the first lock, have run 64 edges. The
    core and control domains stay in reset until the synchronized lock is
-   seen, and the neighbours ignore every output until then.
+   seen, and the neighbours ignore every output until then. From release
+   1.4.1 the AXI readies and valids are low from the 64th edge on, whatever
+   the power-up state, and the first ``axi_clk`` edge after the release
+   finds them low.
 
 A later loss of lock resets nothing and sets the sticky lock-lost bit. The
 PLL registers are summarized below (kanpur-sst interface, section 5.2).

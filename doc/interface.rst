@@ -56,7 +56,7 @@ ref_rst_n          in     1      asynchronous   south         reference domain r
 ctrl_rst_n         in     1      asynchronous   south         control domain reset, active low
 core_rst_n         in     1      asynchronous   south         core domain reset, active low
 scan_clk           in     1      scan_clk       south         100 MHz scan clock
-scan_mode          in     1      static         south         1 puts scan_clk on every register
+scan_mode          in     1      static         south         1 puts scan_clk on every register, PLL off
 scan_en            in     1      scan_clk       south         1 shifts, 0 captures
 scan_in            in     32     scan_clk       south         chain inputs
 scan_out           out    32     scan_clk       south         chain outputs
@@ -126,8 +126,12 @@ section 2.
 
 Every ready and valid output is the AND of a register and the registered
 internal reset of its domain. It therefore changes only on a rising edge of
-its clock and is low for as long as its domain is in reset. The table gives
-each output.
+its clock and is low for as long as its domain is in reset. The control
+clock stops in a control reset only once that registered reset is low, so
+from any power-up state the AXI readies and valids are low by the time the
+start-up order of the specification, section 10.2, releases ``ctrl_rst_n``,
+and the first ``axi_clk`` edge after the release finds them low. The table
+gives each output.
 
 =========================================  ===========  ===============================================
 Output                                     Reset        Value in reset, and in the first cycle after it

@@ -418,10 +418,13 @@ clocked from the first repeater of the core trunk (section 14.1). Its
 synchronous reset is ``ctrl_rst_n`` synchronized on the core clock, so every
 high phase of ``ctrl_clk`` lasts exactly one core period and ``axi_clk`` never
 carries a runt pulse (section 10). The same core-side copy also asserts the
-control internal reset, so the divider waits on no register of the clock that
-it makes and stops at the third core edge after the copy falls, once the
-control reset register has captured it. The copy keeps the control internal
-reset asserted until eight core edges after it rises.
+control internal reset. The divider stops only while the copy and its first
+two hold stages are low and the control reset register holds 0, so it stops
+at the third core edge after the copy falls at the earliest, and never before
+the control reset register has captured the reset. From a power-up state in
+which that register holds 1, the divider runs on until it has captured it.
+The copy keeps the control internal reset asserted until eight core edges
+after it rises.
 
 The block is the clock source of its channel. ``trap_in_clk`` (west) and
 ``trap_out_clk`` (east) carry the core tree clock, and ``axi_clk`` (south)
@@ -512,7 +515,11 @@ value, and in functional mode the core and control clocks run only from the
 first lock. ``ref_rst_n`` is therefore released first, and ``core_rst_n`` and
 ``ctrl_rst_n`` stay asserted until ``trap_in_clk`` and ``trap_out_clk`` have
 run 64 edges (55.6 ns). Every output is undefined until then, and the
-neighbours, which see the same forwarded edges, must ignore it.
+neighbours, which see the same forwarded edges, must ignore it. Once those 64
+edges have run with ``ctrl_rst_n`` held, ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low from every power-up
+state, and they are still low at the first ``axi_clk`` edge after the
+release.
 
 The minimum length of every reset, alone or together, is 8 reference cycles
 (55.6 ns) while the clock of its domain runs. The length of ``ctrl_rst_n`` is
@@ -572,10 +579,10 @@ A stopped clock is safe for three reasons.
 * The internal reset is asserted for at least three edges after the clock
   restarts. In the first two cases the lock hold keeps it asserted until the
   lock has passed the three-stage synchronizer. In the third case the divider
-  stops only after the control internal reset is asserted, and the core-side
-  copy of ``ctrl_rst_n`` keeps that reset asserted until eight core edges
-  after its release, so the control domain sees at least three edges in reset
-  after ``axi_clk`` restarts.
+  stops only once the control reset register holds 0, which gates every AXI
+  ready and valid low, and the core-side copy of ``ctrl_rst_n`` keeps that
+  register at 0 until eight core edges after its release, so the control
+  domain sees at least three edges in reset after ``axi_clk`` restarts.
 
 When ``ref_rst_n`` stops the PLL in functional mode, ``ctrl_clk`` and
 ``axi_clk`` stop at whichever level the divider holds, high or low.
@@ -625,6 +632,13 @@ PLL_CONFIG only in bypass mode, where the PLL clocks nothing. fb_div must lie
 from 1 to 8, so the core never runs faster than its timed period. The settings
 cross to the reference domain by a four-phase handshake with synchronized
 request and acknowledge and held data.
+
+In shift and capture the setting registers are scan flip-flops on
+``scan_clk``. While ``scan_mode`` is 1 the PLL pins therefore take the reset
+setting with the PLL disabled (enable 0, fb_div 8, bw_sel 0), whatever the
+registers hold, so no scan load reaches the PLL and its timing arcs against
+the reference clock hold in every mode. The registers keep their values for
+the readback, and ``ref_rst_n`` restores the reset setting after a scan test.
 
 11.1 Setting readback
 ---------------------
@@ -827,6 +841,34 @@ sign-off command then proves the patched netlist equal to that synthesis
 and to the patched RTL, and compares the layout with the rebuilt release
 1.1.1 database.
 
+12.4 Power-up and scan mend of release 1.4.1
+--------------------------------------------
+
+Release 1.4.1 changes the divider's stop condition (sections 8 and 10.4) and
+the PLL pins in scan mode (section 11) as a mend of every delivered layout:
+the release and compact outlines after the readback patch, the 1.28 GHz grade
+and the 256x128 derivative. Each earlier layout is rebuilt by make as before,
+and the RTL change stands as ``eco/powerup_rtl.patch``, which make applies
+after the layout's own patches. The mend stage takes the fan-in cones of the
+pins listed in ``eco/powerup_endpoints.txt`` (the divider's D pin and the
+PLL's enable, fb_div and bw_sel) from the synthesis of the mended copy, down
+to existing registers and ports, and moves those pins to the new gates. The
+gates of the old cones that then drive nothing are removed. A register or
+port is taken from its buffered copy nearest to the new gates, and one that
+feeds four or more of them (``scan_mode`` for the nine PLL pins) drives them
+through a buffer of its own. The new cells are placed at their endpoints
+with every existing cell locked, and only the touched nets are routed
+again. The table gives the mend of each layout.
+
+=====================  ===========  ============  =============
+Layout                 Gates added  Gates removed  Nets routed
+=====================  ===========  ============  =============
+release outline        17           2             43
+compact outline        17           2             43
+1.28 GHz grade         17           1             44
+256x128 derivative     14           1             41
+=====================  ===========  ============  =============
+
 13 Power
 ========
 
@@ -1000,7 +1042,8 @@ test enable.
 
 Shift runs with ``scan_mode`` and ``scan_en`` at 1 and ``scan_clk`` on every
 register. Capture runs with ``scan_en`` at 0 and is timed in the shift mode
-(section 9). The scan ports have 40% of the scan period (4.0 ns) of outside
+(section 9). The PLL pins hold the reset setting with enable 0 throughout
+(section 11). The scan ports have 40% of the scan period (4.0 ns) of outside
 delay each way.
 
 16 Sizes and margins
