@@ -141,7 +141,7 @@ trap_out0_valid, trap_out1_valid           core_rst_n   low, and low until a fig
 trap_out0_data, trap_out1_data             core_rst_n   undefined while valid is low
 axi_awready, axi_wready, axi_arready       ctrl_rst_n   low, then high in the first cycle after release
 axi_bvalid, axi_rvalid                     ctrl_rst_n   low
-axi_bresp, axi_rresp, axi_rdata            ctrl_rst_n   zero
+axi_bresp, axi_rresp, axi_rdata            ctrl_rst_n   undefined while in reset, zero in the first cycle after it
 scan_out                                   none         last flip-flop of each chain, meaningful in shift
 trap_in_clk, trap_out_clk, axi_clk         see above    section 2
 =========================================  ===========  ===============================================
@@ -161,8 +161,9 @@ The slave runs on ``ctrl_clk`` and keeps one write and one read in flight.
 * ``axi_awready`` and ``axi_wready`` are independent. Each is high while the
   slave holds no address (or no data) and no write response is pending, and
   falls at the edge that accepts it.
-* The write is performed at the first edge at which both address and data are
-  held. ``axi_bvalid`` rises at that edge and stays high until ``axi_bready``.
+* The write is performed at the edge after the one that accepts the later of
+  address and data. ``axi_bvalid`` rises at that edge and stays high until
+  ``axi_bready``.
   Both ready outputs rise again in the cycle after the response transfer.
 * ``axi_arready`` is high while no read response is pending. The edge that
   accepts a read loads ``axi_rdata`` and ``axi_rresp`` from the register values
@@ -275,7 +276,10 @@ directly, because core and control are one clock family. A read returns the
 count before the edge that accepts it. A COUNTER_CLEAR write with bit k set
 clears counter k (0 DROPPED, 1 STALE, 2 MISMATCH, 3 NORECORD, 4 ORPHANS,
 5 OVERFLOW) at the first core edge after the edge that performs the write.
-Bits 31:6 are ignored.
+Bits 31:6 are ignored. An event is counted at a fixed edge of the pipeline
+table of the specification, section 4: DROPPED and STALE at e5, OVERFLOW at
+e14, MISMATCH and NORECORD at e18, and ORPHANS at m+14 for the pair issued at
+m. For an item that waits at its head, the edges move with its issue.
 
 6 Requests that meet
 ====================
@@ -293,8 +297,9 @@ the write                                      it follows the PLL, as given in s
 Counter cleared while it counts                The counter becomes the number of events in the core cycle of the
                                                clear. A read accepted at the edge that performs the clear write
                                                returns the old count, a read accepted at a later edge the new one.
-Core reset and a counter read in one cycle     The read returns the count before the edge. Reads after the internal
-                                               reset is asserted return 0.
+Core reset and a counter read in one cycle     The read returns the count before the edge. The counters clear at the
+                                               first core edge after the internal reset is asserted, so a read
+                                               accepted at that edge returns the old count and later reads return 0.
 PLL_CONFIG write while busy                    SLVERR, no change. The request in progress completes unchanged.
 STATUS write with bit 1 set while busy         SLVERR, no change. Software waits for busy low and writes again.
 Write with a partial strobe                    SLVERR at every address, no change, no PLL request, no counter clear.
@@ -304,6 +309,8 @@ ctrl_rst_n during a PLL request                The request is withdrawn. The ref
                                                applied it, and the order is free. Busy reads low after the reset
                                                once the acknowledge is low, and PLL_CONFIG then shows which
                                                setting the PLL runs.
+ref_rst_n during a PLL request                 The PLL restarts with 0x0001_0008 whether or not the request was
+                                               applied. Busy falls once the acknowledge is low.
 PLL_CONFIG read while busy                     The setting from before the request until at most seven control edges
                                                after the reference domain applies the new one, then the new one,
                                                never a mix.
@@ -313,7 +320,9 @@ Two lanes carry into one set in one cycle      Lane 0 takes the lowest free of w
 Carry into a slot freed or filled one cycle    The choice sees every record written in earlier cycles.
 earlier
 Two lanes need a lookup in one cycle           One lookup issues. The lane that did not take the previous contended
-                                               lookup goes first, lane 0 at the start, and the other waits.
+                                               lookup goes first, lane 0 at the start, and the other waits. A head
+                                               that cannot issue for want of a credit or because of the carry hold
+                                               does not contend, and the turn does not change.
 Two lookups hit one record                     The older lookup consumes it. Its clear is seen by the next lookup,
                                                even one cycle later, which then misses or takes another record.
 Several hits for one lookup                    The lowest exact hit wins, ways 0 to 3 then overflow entries 0 to 7.
@@ -323,6 +332,7 @@ Lookup and marker pair                         They never issue in one cycle. Lo
 Carry and marker pair                          Carries wait until 5 cycles after the pair, so no new record reaches
                                                the set before its orphans are counted and it is cleared.
 Marker on one lane, figure on the other        The figure issues. The marker waits for a marker on the other lane.
-Markers with different stripe numbers          The older is retired alone and counted in STALE. The other waits.
+Markers with different stripe numbers          The older is retired alone and counted in STALE, and needs no credit.
+                                               The other waits. Markers exactly 2^15 apart retire the lane 0 marker.
 Lookup and carry write on one macro            Cannot occur. Carries write the current set, lookups read the other.
 =============================================  ======================================================================

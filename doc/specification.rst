@@ -149,8 +149,8 @@ two's-complement number rounds toward minus infinity. Step 5 is the only
 rounding to nearest, the mode that section 2.4 uses for its floating-point
 operators. The reference document gives no rule for ties, and the snap
 rounds them toward plus infinity. The front end guarantees that every
-corner of a valid figure lies inside the (22, 8) range, so no step between
-y_top and y_bottom overflows.
+corner of a valid figure lies inside the (22, 8) range and below
+8191.984375 pixels, so no step between y_top and y_bottom overflows.
 
 The whole-pixel part of a crossing is c[18:5], a 14-bit two's-complement
 integer equal to floor(c / 32). The examples below can be used as directed
@@ -218,7 +218,9 @@ per clock. The issue stage applies the following rules in every cycle.
   credit, that is a free output queue entry for everything in flight.
 * At most one lookup issues over both lanes. When both heads need a lookup,
   the lane that did not take the previous contended lookup goes, starting
-  with lane 0, and the other lane waits at its head.
+  with lane 0, and the other lane waits at its head. A head that cannot
+  issue for want of a credit or because of the carry hold does not contend,
+  and the turn does not change.
 * Up to two carries issue, one per lane.
 * Carries are blocked for 4 cycles after a marker pair (section 7). A figure
   that needs a carry waits at its head, and the lane behind it waits too.
@@ -371,7 +373,8 @@ new borders apply to every figure behind the pair.
 
 When the numbers differ, the older marker is retired alone without output and
 counted in STALE, and the other waits for its partner. Number a is older than
-b when (a - b) mod 2^16 >= 2^15.
+b when (a - b) mod 2^16 >= 2^15. Markers exactly 2^15 apart retire the lane 0
+marker. A stale marker needs no credit.
 
 Carries are blocked at issue in cycles m+1 to m+4 and allowed from m+5
 (CARRY_HOLD = 5). The markers reach L4 at m+12. At that edge the occupancy of
@@ -860,14 +863,14 @@ through a buffer of its own. The new cells are placed at their endpoints
 with every existing cell locked, and only the touched nets are routed
 again. The table gives the mend of each layout.
 
-=====================  ===========  ============  =============
-Layout                 Gates added  Gates removed  Nets routed
-=====================  ===========  ============  =============
-release outline        17           2             43
-compact outline        17           2             43
-1.28 GHz grade         17           1             44
-256x128 derivative     14           1             41
-=====================  ===========  ============  =============
+=====================  ===========  =============  ===========
+Layout                 Cells added  Gates removed  Nets routed
+=====================  ===========  =============  ===========
+release outline        17           2              43
+compact outline        17           2              43
+1.28 GHz grade         17           1              44
+256x128 derivative     14           1              41
+=====================  ===========  =============  ===========
 
 13 Power
 ========
