@@ -1314,7 +1314,7 @@ SRAM macros                                20                    12
 SRAM macro area, with the PLL halo (um2)   13,934                13,934
 SRAM clock pins                            24                    16
 cells after synthesis                      51,514                51,497
-utilization at the floorplan              53.0%                 53.1%
+utilization at the floorplan               53.0%                 53.1%
 core insertion at SS                       342.1 ps              335.6 ps
 core skew at SS                            61.3 ps               43.4 ps
 power on the workload at SS                141.7 mW              141.2 mW
