@@ -98,7 +98,7 @@ set_output_delay {*}$core_outside -min 0   $figure_outputs
 # AXI4-Lite (control tree, 870 ps outside)
 # ======================================================================
 
-set control_outside [list -clock ctrl_clk -reference_pin [get_pins {u_ctrl_regs.request_fb_div[3]$_DFFE_PP_/CLK}]]
+set control_outside [list -clock ctrl_clk -reference_pin [get_pins {u_ctrl_regs.rdata_q[1]$_DFFE_PP_/CLK}]]
 
 set axi_inputs  [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]

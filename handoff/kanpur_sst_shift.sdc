@@ -139,9 +139,14 @@ set_max_delay 4000 -ignore_clock_latency -from [get_pins u_pll/lock]
 # PLL settings against the reference clock
 # ======================================================================
 
-# The PLL controller shifts on scan_clk here, while the PLL still samples
-# its settings on the reference clock, which is unrelated to the scan
-# clock. These paths get the same bound as the other asynchronous inputs
-# of this mode and no hold check.
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ref_clk]
-set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ref_clk]
+# Up to the layout stage before the power-up mend, the PLL pins follow
+# the setting registers, which shift on scan_clk here while the PLL
+# samples them on the reference clock, unrelated to the scan clock. Those
+# paths get the bound of the other asynchronous inputs of this mode and
+# no hold check. The mend's gates (mend_cell_*) hold the pins at the
+# reset setting while scan_mode is 1, which leaves no such path, so the
+# mended layout takes neither exception.
+if {[llength [get_cells -quiet mend_cell_*]] == 0} {
+  set_max_delay 4000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ref_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ref_clk]
+}

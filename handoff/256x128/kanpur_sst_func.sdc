@@ -89,7 +89,7 @@ set_load 4 [all_outputs]
 # Figure interfaces (core tree, 350 ps outside)
 # ======================================================================
 
-set core_outside [list -clock core_clk -reference_pin [get_pins {u_event_counters.value[5]$_DFF_P_/CLK}]]
+set core_outside [list -clock core_clk -reference_pin [get_pins {u_seam_unit.g_l0[1].figure_q[112]$_DFF_P_/CLK}]]
 
 set figure_inputs  [get_ports {trap_in0_valid trap_in0_data[*] trap_in1_valid trap_in1_data[*] trap_out0_ready trap_out1_ready}]
 set figure_outputs [get_ports {trap_in0_ready trap_in1_ready trap_out0_valid trap_out0_data[*] trap_out1_valid trap_out1_data[*]}]
@@ -147,7 +147,7 @@ set_max_delay 868 -ignore_clock_latency -from [get_pins u_pll/lock]
 # The chain ends carry no functional data in this mode; they keep a
 # nominal 100 ps outside delay on the core tree so that every port is
 # timed.
-set scan_outside [list -clock core_clk -reference_pin [get_pins {u_event_counters.value[5]$_DFF_P_/CLK}]]
+set scan_outside [list -clock core_clk -reference_pin [get_pins {u_seam_unit.g_l0[1].figure_q[112]$_DFF_P_/CLK}]]
 
 set_input_delay  {*}$scan_outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay  {*}$scan_outside -min 0 [get_ports {scan_in[*]}]

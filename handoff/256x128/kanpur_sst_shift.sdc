@@ -80,7 +80,7 @@ set_load 4 [all_outputs]
 # Figure interfaces (core tree, 350 ps outside)
 # ======================================================================
 
-set core_outside [list -clock scan_clk -reference_pin [get_pins {u_seam_unit.u_merge_unit.g_lane[0].g_stage[4].data_q[13]$_DFF_P_/CLK}]]
+set core_outside [list -clock scan_clk -reference_pin [get_pins {u_seam_unit.u_lookup_unit.whole3_q[1]$_DFF_P_/CLK}]]
 
 set figure_inputs  [get_ports {trap_in0_valid trap_in0_data[*] trap_in1_valid trap_in1_data[*] trap_out0_ready trap_out1_ready}]
 set figure_outputs [get_ports {trap_in0_ready trap_in1_ready trap_out0_valid trap_out0_data[*] trap_out1_valid trap_out1_data[*]}]
@@ -94,7 +94,7 @@ set_output_delay {*}$core_outside -min 0   $figure_outputs
 # AXI4-Lite (control tree, 870 ps outside)
 # ======================================================================
 
-set control_outside [list -clock scan_clk -reference_pin [get_pins {u_seam_unit.u_merge_unit.g_lane[0].g_stage[4].data_q[13]$_DFF_P_/CLK}]]
+set control_outside [list -clock scan_clk -reference_pin [get_pins {u_seam_unit.u_lookup_unit.whole3_q[1]$_DFF_P_/CLK}]]
 
 set axi_inputs  [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
@@ -109,7 +109,7 @@ set_output_delay {*}$control_outside -min 0   $axi_outputs
 # Scan ports (40% of the scan period each way)
 # ======================================================================
 
-set scan_outside [list -clock scan_clk -reference_pin [get_pins {u_seam_unit.u_merge_unit.g_lane[0].g_stage[4].data_q[13]$_DFF_P_/CLK}]]
+set scan_outside [list -clock scan_clk -reference_pin [get_pins {u_seam_unit.u_lookup_unit.whole3_q[1]$_DFF_P_/CLK}]]
 
 set scan_inputs [get_ports {scan_in[*] scan_en}]
 set_input_delay  {*}$scan_outside -max 4000 $scan_inputs
@@ -139,9 +139,14 @@ set_max_delay 4000 -ignore_clock_latency -from [get_pins u_pll/lock]
 # PLL settings against the reference clock
 # ======================================================================
 
-# The PLL controller shifts on scan_clk here, while the PLL still samples
-# its settings on the reference clock, which is unrelated to the scan
-# clock. These paths get the same bound as the other asynchronous inputs
-# of this mode and no hold check.
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ref_clk]
-set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ref_clk]
+# Up to the layout stage before the power-up mend, the PLL pins follow
+# the setting registers, which shift on scan_clk here while the PLL
+# samples them on the reference clock, unrelated to the scan clock. Those
+# paths get the bound of the other asynchronous inputs of this mode and
+# no hold check. The mend's gates (mend_cell_*) hold the pins at the
+# reset setting while scan_mode is 1, which leaves no such path, so the
+# mended layout takes neither exception.
+if {[llength [get_cells -quiet mend_cell_*]] == 0} {
+  set_max_delay 4000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ref_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ref_clk]
+}
