@@ -295,6 +295,7 @@ clean:
 # ======================================================================
 
 include scripts/checks_sim.mk
+include scripts/checks_powerup.mk
 include scripts/checks_target.mk
 ifeq ($(ECO),none)
 include tools/equivalence.mk
