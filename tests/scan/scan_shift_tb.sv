@@ -13,6 +13,8 @@ module scan_shift_tb;
   localparam int      CHAINS      = 32;
   localparam int      PAYLOAD     = 128;
   localparam int      SHOWN       = 10;
+  localparam int      CAPTURES    = 4;
+  localparam int      RESHIFTS    = 40;
   localparam realtime SCAN_HALF   = 5.0;
   localparam realtime REF_HALF    = 3.472;
 
@@ -109,6 +111,48 @@ module scan_shift_tb;
   kanpur_sst u_dut (.*);
 
   // ====================================================================
+  // PLL pins
+  // ====================================================================
+
+  // In shift and capture the PLL must see enable 0, fb_div 8 and bw_sel 0
+  // whatever the chains hold, from the first scan_clk edge on. The layout
+  // of release 1.1.1 drives the pins from scan flops, so its check passes
+  // +pll_pins=free.
+  string      pll_pins     = "held";
+  bit         scan_started = 1'b0;
+  bit         pins_watched = 1'b1;
+  int         pin_checks;
+  int         pin_errors;
+  bit   [2:0] wrong_shown;
+  bit   [2:0] known_shown;
+
+  // The first wrong value of each pin is printed, and the first wrong one
+  // without unknown bits, since a netlist starts from X.
+  function automatic void check_pin(int pin, string name, logic [5:0] seen, logic [5:0] wanted);
+    bit known;
+    if (seen === wanted)
+      return;
+    pin_errors++;
+    known = !$isunknown(seen);
+    if (!wrong_shown[pin] || (known && !known_shown[pin]))
+      $display("FAIL: PLL pin %s is %s at %0.3f ns, expected %0d", name,
+               known ? $sformatf("%0d", seen) : $sformatf("%0b", seen), $realtime, wanted);
+    wrong_shown[pin] = 1'b1;
+    known_shown[pin] = known_shown[pin] || known;
+  endfunction
+
+  always @(scan_clk or pll_ref_clk) begin
+    if (scan_clk === 1'b1)
+      scan_started = 1'b1;
+    if (scan_started && pins_watched) begin
+      pin_checks++;
+      check_pin(0, "enable", 6'(u_dut.u_pll.enable), 6'd0);
+      check_pin(1, "fb_div", u_dut.u_pll.fb_div, 6'd8);
+      check_pin(2, "bw_sel", 6'(u_dut.u_pll.bw_sel), 6'd0);
+    end
+  end
+
+  // ====================================================================
   // Shift
   // ====================================================================
 
@@ -131,6 +175,12 @@ module scan_shift_tb;
       $fatal(1);
     end
     read_chains(chain_path);
+    void'($value$plusargs("pll_pins=%s", pll_pins));
+    if (pll_pins != "held" && pll_pins != "free") begin
+      $display("FAIL: +pll_pins is held or free, not %s", pll_pins);
+      $fatal(1);
+    end
+    pins_watched = pll_pins == "held";
     shifts = longest + PAYLOAD;
     $display("shifting %0d cycles, chains of %0d flops at most", shifts, longest);
 
@@ -164,7 +214,32 @@ module scan_shift_tb;
       $display("FAIL: %0d wrong scan_out bits", total_errors);
       $fatal(1);
     end
-    $display("PASS: %0d chains, %0d bits checked on each", CHAINS, PAYLOAD);
+
+    // capture
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    repeat (CAPTURES) @(posedge scan_clk);
+
+    // second shift
+    for (int n = 0; n < RESHIFTS; n++) begin
+      @(negedge scan_clk);
+      scan_en = 1'b1;
+      for (int chain = 0; chain < CHAINS; chain++)
+        scan_in[chain] = pattern(chain, n);
+      @(posedge scan_clk);
+    end
+    @(negedge scan_clk);
+
+    if (pin_errors != 0) begin
+      $display("FAIL: %0d wrong PLL pin values at %0d clock edges of shift and capture", pin_errors, pin_checks);
+      $fatal(1);
+    end
+    if (pins_watched)
+      $display("PASS: %0d chains, %0d bits checked on each; PLL pins held at %0d clock edges of shift and capture",
+               CHAINS, PAYLOAD, pin_checks);
+    else
+      $display("PASS: %0d chains, %0d bits checked on each; PLL pins not checked (+pll_pins=free)",
+               CHAINS, PAYLOAD);
     $finish;
   end
 
