@@ -276,7 +276,7 @@ endif
 # an earlier one fails, and the target fails if any of them did.
 OWN_CHECKS := check-floorplan clock_tree_check slvt_share utilization_check ir_check \
               vddpll_isolation supply_width_check bump-sites-check xstate-check scan-shift-check \
-              $(GRADE_CHECKS) $(DERIVATIVE_CHECKS)
+              $(GRADE_CHECKS) $(DERIVATIVE_CHECKS) $(if $(filter-out none,$(MEND)),powerup-check)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
@@ -346,7 +346,7 @@ ci-derivative:
 	env -u RTL_FILES -u RTL_DIR -u MODEL_SPEF_DIR -u FINAL_DB $(MAKE) --no-print-directory DERIVATIVE=256x128 \
 	  FUNCTION_CHECKS=design,bench,coverage function-check ci-layout
 
-ci: function-check $(if $(ECO_SUFFIX),readback-mutants) xstate-check ci-base ci-grade ci-derivative
+ci: function-check $(if $(ECO_SUFFIX),readback-mutants) xstate-check powerup-check ci-base ci-grade ci-derivative
 include scripts/checks_power.mk
 include flow/handoff.mk
 include flow/images.mk

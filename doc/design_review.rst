@@ -283,7 +283,7 @@ fourth.
        reset register holds 0, which gates every ready and valid low.
      - the start-up checks of every bench run, ``make powerup-check`` from
        random starts and from the failing state, planted fault
-       ``powerup_on_release_1_2_1``
+       ``powerup_before_mend``
    * - F4
      - Scan shift and capture. ``u_pll_control.pll_enable``, ``pll_fb_div``
        and ``pll_bw_sel`` are scan flip-flops on ``scan_clk`` and drive the

@@ -50,3 +50,11 @@ name    = "bench_readback_on_frozen_rtl"
 build   = "make mend-sources ECO_PATCHES=eco/readback_bench.patch MEND_PATCHES=eco/powerup_bench.patch"
 fails   = "bench"
 release = true
+
+# The mended testbench on the RTL before the mend must fail the power-up
+# check, from a random start or from the known failing state.
+[[fault]]
+name    = "powerup_before_mend"
+command = "make powerup-check MEND_PATCHES=eco/powerup_bench.patch POWERUP_SEEDS=200"
+says    = "AXI ready or valid not low"
+release = true

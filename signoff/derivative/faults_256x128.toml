@@ -133,3 +133,20 @@ command = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk b
 says    = "FAIL bump_sites: VDD pad at (230.463, 9.500) reaches 5.507 um past the die edge"
 needs   = ["build/kanpur_sst_256x128/final.def"]
 release = true
+
+# The mended testbench on the RTL before the mend must fail the power-up
+# check, from a random start or from the known failing state.
+[[fault]]
+name    = "powerup_before_mend"
+command = "make DERIVATIVE=256x128 powerup-check MEND_PATCHES=eco/powerup_bench.patch POWERUP_SEEDS=200"
+says    = "AXI ready or valid not low"
+release = true
+
+# The layout before the mend drives the PLL pins from the chains, so the
+# scan shift check's watch of the pins must fail on it.
+[[fault]]
+name    = "scan_pll_pins_free"
+command = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check SCAN_DB=build/kanpur_sst_256x128/supply.odb -o build/kanpur_sst_256x128/supply.odb"
+says    = "FAIL: PLL pin"
+needs   = ["build/kanpur_sst_256x128/supply.odb"]
+release = true

@@ -129,3 +129,20 @@ command = "make GRADE=1280 -f Makefile -f tests/cases/faults/faults.mk bench-rel
 says    = "FAIL: bench runs at +period_ns=6.944"
 needs   = ["build/kanpur_sst_1280/final.v"]
 release = true
+
+# The mended testbench on the RTL before the mend must fail the power-up
+# check, from a random start or from the known failing state.
+[[fault]]
+name    = "powerup_before_mend"
+command = "make GRADE=1280 powerup-check MEND_PATCHES=eco/powerup_bench.patch POWERUP_SEEDS=200"
+says    = "AXI ready or valid not low"
+release = true
+
+# The layout before the mend drives the PLL pins from the chains, so the
+# scan shift check's watch of the pins must fail on it.
+[[fault]]
+name    = "scan_pll_pins_free"
+command = "make GRADE=1280 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check SCAN_DB=build/kanpur_sst_1280/supply.odb -o build/kanpur_sst_1280/supply.odb"
+says    = "FAIL: PLL pin"
+needs   = ["build/kanpur_sst_1280/supply.odb"]
+release = true

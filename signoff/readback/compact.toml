@@ -182,3 +182,12 @@ command = "make OUTLINE=compact -f Makefile -f tests/cases/faults/faults.mk bump
 says    = "FAIL bump_sites: VDD pad at (211.713, 17.580) reaches 4.145 um past the die edge"
 needs   = ["build/kanpur_sst-compact-readback/final.def"]
 release = true
+
+# The layout before the mend drives the PLL pins from the chains, so the
+# scan shift check's watch of the pins must fail on it.
+[[fault]]
+name    = "scan_pll_pins_free"
+command = "make -f Makefile -f tests/cases/faults/faults.mk scan-shift-check SCAN_DB=build/kanpur_sst-compact-readback/patch.odb -o build/kanpur_sst-compact-readback/patch.odb"
+says    = "FAIL: PLL pin"
+needs   = ["build/kanpur_sst-compact-readback/patch.odb"]
+release = true

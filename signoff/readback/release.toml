@@ -171,3 +171,12 @@ command = "make -f Makefile -f tests/cases/faults/faults.mk vddpll_isolation"
 says    = "FAIL shapes.no_contact"
 needs   = ["build/kanpur_sst-readback/final.def"]
 release = true
+
+# The layout before the mend drives the PLL pins from the chains, so the
+# scan shift check's watch of the pins must fail on it.
+[[fault]]
+name    = "scan_pll_pins_free"
+command = "make -f Makefile -f tests/cases/faults/faults.mk scan-shift-check SCAN_DB=build/kanpur_sst-readback/patch.odb -o build/kanpur_sst-readback/patch.odb"
+says    = "FAIL: PLL pin"
+needs   = ["build/kanpur_sst-readback/patch.odb"]
+release = true
