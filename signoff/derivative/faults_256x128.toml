@@ -143,10 +143,11 @@ says    = "AXI ready or valid not low"
 release = true
 
 # The layout before the mend drives the PLL pins from the chains, so the
-# scan shift check's watch of the pins must fail on it.
+# scan shift check's watch of the pins must fail on it. Its netlist goes
+# to a folder of its own, beside the mended layout's.
 [[fault]]
 name    = "scan_pll_pins_free"
-command = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check SCAN_DB=build/kanpur_sst_256x128/supply.odb -o build/kanpur_sst_256x128/supply.odb"
+command = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check CHECKS_SIM_DIR=build/kanpur_sst_256x128/checks_sim_before_mend SCAN_DB=build/kanpur_sst_256x128/supply.odb -o build/kanpur_sst_256x128/supply.odb"
 says    = "FAIL: PLL pin"
 needs   = ["build/kanpur_sst_256x128/supply.odb"]
 release = true
