@@ -243,9 +243,33 @@ tools/README.rst.
 
 Known weaknesses are listed here, since no check fails on them.
 
-* The four-state reset check reads `design.json`, so in the derivative's
-  own checks it judged the frozen RTL with the 256x64 carry table, not the
-  derivative's sources (run 32).
+* The four-state reset check reads the file list of `design.json` from the
+  mended copy, so in the derivative's own checks it judges the mended RTL
+  with the 256x64 carry table, not the derivative's table (runs 32 and 34).
+* The four-state reset check starts the control divider at 0 and the
+  control reset register at 1, the power-up state that keeps the divider
+  running until that register has captured the reset. Since the divider
+  stops only while the register holds 0, and the register takes its value
+  only from control clock edges, an unknown start of either never settles
+  in four states, and the AXI outputs stayed unknown in func and bypass.
+  Every other register starts unknown.
+* `make powerup-check` runs with the RTL assertions off, because random
+  power-up states fire the lane input, issue and output queue assertions
+  before reset has acted (85 of 200 starts, the weakness below). The
+  sign-off bench keeps them. Its fixed failing state is set by hierarchical
+  names, so it runs on RTL only, and the own check runs no netlist by
+  default. On the netlists the start-up checks run in the sign-off
+  `gatesim` check, from three random starts and all ones for each of the
+  twelve runs. Before the mend about 1.4% of random states failed, so
+  those runs alone would seldom show the defect.
+* The scan shift check's capture runs with all three resets asserted, and
+  the second shift's `scan_out` is not compared. The release 1.1.1 base,
+  which is not delivered, still drives the PLL pins from the chains, so
+  CI's scan check of the base does not watch them.
+* The shift constraints apply the scan-to-reference bound and hold
+  exception of the PLL settings only to a layout without the mend's gates
+  (`mend_cell_*`), so the layout stages before the mend are timed as in
+  release 1.4. The hand-off shift SDC carries that condition too.
 * The derivative's power and drop rest on the abstract 256x128 model,
   which states the same power as one 256x64 macro, and on the 6.2 mW added
   per macro to count the carry table as in release 1.2.1. Both are
@@ -339,14 +363,15 @@ Known weaknesses are listed here, since no check fails on them.
   other order, and `+test=bypass` sees both outcomes only in that way.
 * The patch stage moves the read path's loads by the rules of
   `eco/readback_rewire.txt`, a hand patch of nine registers, and copies the
-  new registers' cones from the patched synthesis. Only the sign-off
-  `equiv` and `rtl` checks prove the result, since no tool computes a
-  functional patch.
+  new registers' cones from the patched synthesis. The mend stage rebuilds
+  only the cones of the ten pins listed in `eco/powerup_endpoints.txt`.
+  Only the sign-off `equiv` and `rtl` checks prove either result, since no
+  tool computes a functional patch.
 * The 18 new scan flip-flops joined one chain, which now has 518 flip-flops
   against 500 or 501 in the others, so shift takes 3.4% longer.
-* CI builds the base through placement and checks the patched sources, their
-  bench and their mutants, but cannot build the patch, which needs the
-  routed base. The floorplan check judges the base's placement, which the
+* CI builds the base through placement and checks the mended sources, their
+  bench and their mutants, but cannot build the patch or the mend, which
+  need the routed base. The floorplan check judges the base's placement, which the
   patch leaves in place.
 * In bypass, the internal core reset acts a few reference cycles after its
   pin. Figures that the testbench loads at the first reference edge of a
@@ -373,14 +398,14 @@ Known weaknesses are listed here, since no check fails on them.
 | `tb_256x128/` | the derivative's bind of the record check to the 256x128 macros |
 | `handoff/`    | committed hand-off views of the release outline (abstract LEF, Liberty models, SDC per mode, chip clock template), of the compact outline in `handoff/compact/`, of the 1.28 GHz grade in `handoff/1280/` and of the 256x128 derivative in `handoff/256x128/` |
 | `constraints/`| one SDC per mode (func, bypass, shift) and the shared files, the grade's own (`kanpur_sst_1280_*.sdc`, `crossings_1280.tcl`) and the derivative's (`kanpur_sst_256x128_*.sdc`, `clocks_256x128.tcl`) |
-| `flow/`       | floorplan, grid, scan, placement, clock tree, routing, ECO and supply scripts, and the functional patch stage |
-| `eco/`        | the RTL and testbench patches of release 1.2 and the rules of its read path, applied by make to a copy of the frozen sources |
+| `flow/`       | floorplan, grid, scan, placement, clock tree, routing, ECO and supply scripts, the functional patch stage and the mend stage |
+| `eco/`        | the RTL and testbench patches of release 1.2 and the rules of its read path, and the RTL and testbench patches of release 1.4.1 and the pins that its mend rebuilds, applied by make to a copy of the frozen sources |
 | `scripts/`    | the project's own checks |
 | `tools/`      | tool commands, the synthesis script and tool notes (see tools/README.rst) |
 | `signoff/`    | sign-off configurations of the patched block (`kanpur_sst_readback.toml`, parts in `signoff/readback/`), of the release 1.1.1 base (`kanpur_sst.toml`, parts in `signoff/outline/`) of the 1.28 GHz grade (`kanpur_sst_1280.toml`, parts in `signoff/grade/`) and of the 256x128 derivative (`kanpur_sst_256x128.toml`, parts in `signoff/derivative/`), the shared parts and the locked limits |
 | `doc/`        | specification, interface, design review, integration note |
 | `runs/`       | run table and records, layout, clock-tree and drop pictures, sign-off figures |
-| `tests/`      | the benches of the scan shift and four-state checks (`scan/`, `xstate/`), the carry table's unit bench (`carry_table/`), and in `cases/` the test inputs written by the project: planted faults and the readback and derivative mutants. No test file was taken from elsewhere, so there is no `tests/fixtures/` |
+| `tests/`      | the benches of the scan shift and four-state checks (`scan/`, `xstate/`), the fixed power-up state of the power-up check (`powerup/`), the carry table's unit bench (`carry_table/`), and in `cases/` the test inputs written by the project: planted faults and the readback and derivative mutants. No test file was taken from elsewhere, so there is no `tests/fixtures/` |
 
 ## Building
 
@@ -399,11 +424,13 @@ signs off that base alone.
 | `make place`         | the base's synthesis, floorplan, grid, scan insertion and placement |
 | `make base`          | the release 1.1.1 database: clock tree, routing, ECO stage, supply stage and the merged GDS |
 | `make patch`         | the patched sources, their synthesis, the patch plan and the patch stage on the base |
-| `make finish`        | the patched layout's merged GDS and picture |
+| `make mend`          | the mended sources, their synthesis, the mend plan and the mend stage on the patched layout (on the grade's and the derivative's supply stage with `GRADE=1280` or `DERIVATIVE=256x128`) |
+| `make finish`        | the mended layout's merged GDS and picture |
 | `make handoff`       | GDS, abstract LEF, Liberty models, netlist, SPEF and SDC of each mode, timed on an extraction run of their own |
 | `make handoff-views` | copies the built text views into `handoff/` (`handoff/compact/`) |
 | `make handoff-sums`  | sizes and SHA-256 of the GDS, netlist and SPEF |
 | `make chip-top`      | the eight-copy test top of the hand-off views (outside CI) |
+| `make powerup-check` | the power-up run of the mended bench from 2,000 random power-up states and from the failing state of design review finding F3, on the mended RTL (an own check of every mended layout); `POWERUP_NETLIST=FILE` adds 40 random starts of a netlist |
 | `make readback-mutants` | the nine readback mutants of `tests/cases/mutants/readback/` against the bench runs that read PLL_CONFIG |
 | `make bump-sites-update` | the bump pads of the final DEF and their feed points, written into `signoff/outline/*_grid.toml` (`make bump-sites-check` compares them, and is an own check) |
 | `make drop-images`   | the VDD and VSS drop maps with the pads in `runs/`, from the voltages of the last whole sign-off run |
@@ -424,8 +451,9 @@ signs off that base alone.
     make ci
 
 It runs the functional sign-off checks (lock, design, bench, coverage,
-mutants) on the patched sources, the readback mutants, the four-state reset
-check of the patched RTL and, on the release 1.1.1 base of each outline,
+mutants) on the mended sources, the readback mutants, the four-state reset
+check of the mended RTL, the power-up check and, on the release 1.1.1 base
+of each outline,
 the flow through placement with its gate, the floorplan and scan check, the
 equivalence step and the early sign-off run, with the scan shift simulation
 of the release outline's placed chains. For the 1.28 GHz grade
