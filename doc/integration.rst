@@ -343,8 +343,10 @@ neighbours must then be idle, because the forwarded clocks switch too.
 
 From release 1.4.1 the PLL sees a fixed setting in scan. While ``scan_mode``
 is 1 its pins hold enable 0, fb_div 8 and bw_sel 0, whatever the scan chains
-load, so the PLL is off and its lock low through shift and capture. After
-a scan test
+load, so the PLL is off and its lock low through shift and capture. The
+lock hold then keeps the core and control domains in reset unless
+``pll_bypass`` is 1, so scan tests that release them set it. After a scan
+test
 the chip clears ``scan_mode`` with all three resets asserted and starts the
 block as below, and ``ref_rst_n`` restores the reset setting.
 

@@ -642,6 +642,9 @@ setting with the PLL disabled (enable 0, fb_div 8, bw_sel 0), whatever the
 registers hold, so no scan load reaches the PLL and its timing arcs against
 the reference clock hold in every mode. The registers keep their values for
 the readback, and ``ref_rst_n`` restores the reset setting after a scan test.
+The PLL never locks in scan mode, so the lock hold (section 10.3) keeps the
+core and control internal resets asserted unless ``pll_bypass`` is 1. A scan
+test that runs the domains out of reset sets ``pll_bypass`` to 1.
 
 11.1 Setting readback
 ---------------------

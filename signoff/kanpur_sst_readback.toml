@@ -55,6 +55,7 @@ release = true
 # check, from a random start or from the known failing state.
 [[fault]]
 name    = "powerup_before_mend"
+build   = "make mend-sources MEND_PATCHES=eco/powerup_bench.patch"
 command = "make powerup-check MEND_PATCHES=eco/powerup_bench.patch POWERUP_SEEDS=200"
 says    = "AXI ready or valid not low"
 release = true

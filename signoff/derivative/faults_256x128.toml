@@ -138,6 +138,7 @@ release = true
 # check, from a random start or from the known failing state.
 [[fault]]
 name    = "powerup_before_mend"
+build   = "make DERIVATIVE=256x128 mend-sources MEND_PATCHES=eco/powerup_bench.patch"
 command = "make DERIVATIVE=256x128 powerup-check MEND_PATCHES=eco/powerup_bench.patch POWERUP_SEEDS=200"
 says    = "AXI ready or valid not low"
 release = true
@@ -147,6 +148,7 @@ release = true
 # to a folder of its own, beside the mended layout's.
 [[fault]]
 name    = "scan_pll_pins_free"
+build   = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst_256x128/checks_sim_before_mend/scan/netlist.v CHECKS_SIM_DIR=build/kanpur_sst_256x128/checks_sim_before_mend SCAN_DB=build/kanpur_sst_256x128/supply.odb -o build/kanpur_sst_256x128/supply.odb"
 command = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check CHECKS_SIM_DIR=build/kanpur_sst_256x128/checks_sim_before_mend SCAN_DB=build/kanpur_sst_256x128/supply.odb -o build/kanpur_sst_256x128/supply.odb"
 says    = "FAIL: PLL pin"
 needs   = ["build/kanpur_sst_256x128/supply.odb"]

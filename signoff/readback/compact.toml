@@ -188,6 +188,7 @@ release = true
 # to a folder of its own, beside the mended layout's.
 [[fault]]
 name    = "scan_pll_pins_free"
+build   = "make -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst-compact-readback/checks_sim_before_mend/scan/netlist.v CHECKS_SIM_DIR=build/kanpur_sst-compact-readback/checks_sim_before_mend SCAN_DB=build/kanpur_sst-compact-readback/patch.odb -o build/kanpur_sst-compact-readback/patch.odb"
 command = "make -f Makefile -f tests/cases/faults/faults.mk scan-shift-check CHECKS_SIM_DIR=build/kanpur_sst-compact-readback/checks_sim_before_mend SCAN_DB=build/kanpur_sst-compact-readback/patch.odb -o build/kanpur_sst-compact-readback/patch.odb"
 says    = "FAIL: PLL pin"
 needs   = ["build/kanpur_sst-compact-readback/patch.odb"]

@@ -85,7 +85,9 @@ module xstate_tb;
   logic [31:0]  axi_rdata;
   logic [1:0]   axi_rresp;
 
-  assign pll_bypass = bypass_mode;
+  // The PLL is off while scan_mode is 1, so without the reference clock on
+  // the core tree the lock hold would keep both domains in reset in shift.
+  assign pll_bypass = bypass_mode || shift_mode;
   assign scan_mode  = shift_mode;
 
   always #(REF_HALF)  pll_ref_clk = !pll_ref_clk;
