@@ -51,7 +51,7 @@ proc chain_next {net} {
         lappend found [list latch $inst $inversions]
       } elseif {$depth < 16 && [regexp {^(BUF|HB)} $master] && $pin eq "A"} {
         lappend queue [list [[$inst findITerm Y] getNet] $inversions [expr {$depth + 1}]]
-      } elseif {$depth < 16 && [regexp {^INV} $master] && $pin eq "A"} {
+      } elseif {$depth < 16 && [regexp {^(INV|CKINV)} $master] && $pin eq "A"} {
         lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}] [expr {$depth + 1}]]
       }
     }
