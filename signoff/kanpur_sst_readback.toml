@@ -51,11 +51,11 @@ build   = "make mend-sources ECO_PATCHES=eco/readback_bench.patch MEND_PATCHES=e
 fails   = "bench"
 release = true
 
-# The mended testbench on the RTL before the mend must fail the power-up
-# check, from a random start or from the known failing state.
+# Without the RTL mend the mended testbench must fail the power-up check,
+# from a random start or from the known failing state.
 [[fault]]
 name    = "powerup_before_mend"
-build   = "make mend-sources MEND_PATCHES=eco/powerup_bench.patch"
-command = "make powerup-check MEND_PATCHES=eco/powerup_bench.patch POWERUP_SEEDS=200"
+build   = "rm eco/powerup_rtl.patch"
+command = "make powerup-check POWERUP_SEEDS=200"
 says    = "AXI ready or valid not low"
 release = true

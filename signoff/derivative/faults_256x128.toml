@@ -134,22 +134,22 @@ says    = "FAIL bump_sites: VDD pad at (230.463, 9.500) reaches 5.507 um past th
 needs   = ["build/kanpur_sst_256x128/final.def"]
 release = true
 
-# The mended testbench on the RTL before the mend must fail the power-up
-# check, from a random start or from the known failing state.
+# Without the RTL mend the mended testbench must fail the power-up check,
+# from a random start or from the known failing state.
 [[fault]]
 name    = "powerup_before_mend"
-build   = "make DERIVATIVE=256x128 mend-sources MEND_PATCHES=eco/powerup_bench.patch"
-command = "make DERIVATIVE=256x128 powerup-check MEND_PATCHES=eco/powerup_bench.patch POWERUP_SEEDS=200"
+build   = "rm eco/powerup_rtl.patch"
+command = "make DERIVATIVE=256x128 powerup-check POWERUP_SEEDS=200"
 says    = "AXI ready or valid not low"
 release = true
 
 # The layout before the mend drives the PLL pins from the chains, so the
-# scan shift check's watch of the pins must fail on it. Its netlist goes
-# to a folder of its own, beside the mended layout's.
+# scan shift check's watch of the pins must fail on its netlist, which
+# the build writes in place of the mended one.
 [[fault]]
 name    = "scan_pll_pins_free"
-build   = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst_256x128/checks_sim_before_mend/scan/netlist.v CHECKS_SIM_DIR=build/kanpur_sst_256x128/checks_sim_before_mend SCAN_DB=build/kanpur_sst_256x128/supply.odb -o build/kanpur_sst_256x128/supply.odb"
-command = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check CHECKS_SIM_DIR=build/kanpur_sst_256x128/checks_sim_before_mend SCAN_DB=build/kanpur_sst_256x128/supply.odb -o build/kanpur_sst_256x128/supply.odb"
+build   = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst_256x128/checks_sim/scan/netlist.v SCAN_DB=build/kanpur_sst_256x128/supply.odb -o build/kanpur_sst_256x128/supply.odb"
+command = "make DERIVATIVE=256x128 -f Makefile -f tests/cases/faults/faults.mk scan-shift-check -o build/kanpur_sst_256x128/mend.odb"
 says    = "FAIL: PLL pin"
-needs   = ["build/kanpur_sst_256x128/supply.odb"]
+needs   = ["build/kanpur_sst_256x128/supply.odb", "build/kanpur_sst_256x128/mend.odb"]
 release = true

@@ -173,12 +173,12 @@ needs   = ["build/kanpur_sst-readback/final.def"]
 release = true
 
 # The layout before the mend drives the PLL pins from the chains, so the
-# scan shift check's watch of the pins must fail on it. Its netlist goes
-# to a folder of its own, beside the mended layout's.
+# scan shift check's watch of the pins must fail on its netlist, which
+# the build writes in place of the mended one.
 [[fault]]
 name    = "scan_pll_pins_free"
-build   = "make -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst-readback/checks_sim_before_mend/scan/netlist.v CHECKS_SIM_DIR=build/kanpur_sst-readback/checks_sim_before_mend SCAN_DB=build/kanpur_sst-readback/patch.odb -o build/kanpur_sst-readback/patch.odb"
-command = "make -f Makefile -f tests/cases/faults/faults.mk scan-shift-check CHECKS_SIM_DIR=build/kanpur_sst-readback/checks_sim_before_mend SCAN_DB=build/kanpur_sst-readback/patch.odb -o build/kanpur_sst-readback/patch.odb"
+build   = "make -f Makefile -f tests/cases/faults/faults.mk build/kanpur_sst-readback/checks_sim/scan/netlist.v SCAN_DB=build/kanpur_sst-readback/patch.odb -o build/kanpur_sst-readback/patch.odb"
+command = "make -f Makefile -f tests/cases/faults/faults.mk scan-shift-check -o build/kanpur_sst-readback/mend.odb"
 says    = "FAIL: PLL pin"
-needs   = ["build/kanpur_sst-readback/patch.odb"]
+needs   = ["build/kanpur_sst-readback/patch.odb", "build/kanpur_sst-readback/mend.odb"]
 release = true
