@@ -91,3 +91,22 @@ xstate-check: $(MEND_SOURCE_DIR)/design.json
 # The bench at the release reference period runs the mended copy.
 BENCH_DESIGN := $(MEND_SOURCE_DIR)/design.json
 bench-release-period bench-release-period-rtl: $(MEND_SOURCE_DIR)/design.json
+
+# ======================================================================
+# Close view of the mend's cells
+# ======================================================================
+
+MEND_PICTURE := $(BUILD_DIR)/mend_cells.png
+
+.PHONY: mend-image
+images: mend-image
+
+mend-image: $(MEND_PICTURE)
+	cp $(MEND_PICTURE) runs/$(SIGNOFF_NAME)_mend_cells.png
+
+$(MEND_PICTURE): $(FINAL_DB) flow/patch_image.py
+	@mkdir -p $(LOG_DIR)
+	env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/patch_image.py -rd def_file=$(BUILD_DIR)/final.def \
+	  -rd out=$@ -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" \
+	  -rd pattern='^mend_(cell|buffer)_' -rd caption="$(IMAGE_CAPTION)" > $(LOG_DIR)/mend_image.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/mend_image.log; exit 1; }
