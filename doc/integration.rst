@@ -23,7 +23,10 @@ that layout and states where each copy must stand on the chip's bump
 array, with every bump pad inside the die (sections 3 and 5). Release 1.3
 keeps both outlines and adds a 1.28 GHz grade for the release outline's
 site (section 12), and release 1.4 a derivative with 256x128 carry macros
-for the same site (section 13). Each copy locks to
+for the same site (section 13). Release 1.4.1 mends all four layouts
+so that the AXI outputs are low from every power-up state and the PLL sees
+a fixed setting in scan (section 6), with their pins, outline and M9
+unchanged. Each copy locks to
 the line reference of its own channel, so the copies share no clock and no
 path between copies is timed.
 
@@ -65,6 +68,10 @@ Run    Made                                                           Record
 31     layout attempts of the 256x128 derivative                      Run 31: layout attempts of the derivative
 32     release 1.4: outlines and grade rebuilt, the derivative's      Run 32: release 1.4, the 256x128 derivative
        sign-off and release runs, views and mixed eight-copy top      signed off
+33     power-up and scan mend brought up in the four layouts          Run 33: power-up and scan mend of the four
+                                                                      layouts
+34     release 1.4.1: the four mended layouts, sign-off and release   Run 34: release 1.4.1, the four mended layouts
+       runs, views and their eight-copy tops
 =====  =============================================================  ==============================================
 
 Runs 11 and 12 first read the layout of run 08 and describe how the views and

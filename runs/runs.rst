@@ -15,8 +15,11 @@ rebuilt and patched both for release 1.2.1, run 27 timed release 1.2.1 at
 1.28 GHz, run 28 tried the layouts of the 1.28 GHz grade, run 29
 signed off the grade for release 1.3, run 30 read release 1.2.1's carry
 table as the plan of the 256x128 derivative, run 31 tried the
-derivative's column plans, and run 32 signed off the derivative for
-release 1.4. The stage column gives the last stage reached, or the verdict of a
+derivative's column plans, run 32 signed off the derivative for
+release 1.4, run 33 brought up the power-up and scan mend of the four
+layouts, and run 34 signed them off for release 1.4.1. The overflow of a
+mend row is the incremental global route's count of overflowing edges
+over the whole block after the mend. The stage column gives the last stage reached, or the verdict of a
 whole sign-off run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 26 ps
 setup uncertainty; hold is at FF. Figures before routing use ideal clocks
 and placement parasitics, and every figure rests on the abstract SRAM models
@@ -67,6 +70,14 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 31    derivative, set 1 mirrored  routed       +32.4     0          +7.2      0         0      24,811     `31`_
 31    derivative, inner columns   routed       +22.0     0          +7.8      0         0      24,745     `31`_
 32    release 1.4, derivative     passed       +28.9     0          +8.0      0         0      24,745     `32`_
+33    mend, release outline       mend         +15.1     0          +2.1      4,082     0      24,784     `33`_
+33    mend, compact outline       mend         +34.6     0          +7.0      2,203     0      24,635     `33`_
+33    mend, 1.28 GHz grade        mend         +0.6      0          +10.7     4,303     0      24,893     `33`_
+33    mend, 256x128 derivative    mend         +21.8     0          +7.8      547       0      24,746     `33`_
+34    release 1.4.1, release      passed       +28.3     0          +2.1      4,082     0      24,784     `34`_
+34    release 1.4.1, compact      passed       +39.5     0          +6.9      2,203     0      24,635     `34`_
+34    release 1.4.1, grade        passed       +6.6      0          +10.4     4,303     0      24,893     `34`_
+34    release 1.4.1, derivative   passed       +28.9     0          +8.0      547       0      24,746     `34`_
 ====  ==========================  ===========  ========  =========  ========  ========  =====  =========  ==============
 
 .. _01: run01_first_synthesis.rst
@@ -100,3 +111,5 @@ Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold      Ov
 .. _30: run30_derivative_plan.rst
 .. _31: run31_derivative_layout.rst
 .. _32: run32_release_1_4.rst
+.. _33: run33_powerup_mend.rst
+.. _34: run34_release_1_4_1.rst

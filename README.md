@@ -6,61 +6,131 @@ the current stripe, keeps the pieces that continue into the next stripe in a
 four-way hashed carry table, and rejoins them with their carried crossings in
 the next stripe, so that both sides of every seam use the same snapped
 corners. The block is flat in ASAP7 at 1.152 GHz, with 51,000 cells, 20 SRAM
-macros and the channel PLL as a black box. This is release 1.4. It adds a
-derivative whose carry table keeps each record in one 256x128 macro, 12
-SRAM macros in place of 20, laid out again below M9 in the release outline
-with the same ports, pins, M9 straps and bump pads, so the chip can place
-either version on one site of its bump array (kanpur-sst specification,
-section 18). Its RTL is release 1.2's with a new carry table and SRAM
-wrapper, and every cycle at the ports is unchanged. The release and
-compact outlines of release 1.2.1 and the 1.28 GHz grade of release 1.3
-stay as they are and rebuild byte for byte. Release 1.4 takes its figures
-from a clean checkout of commit `14734fc` (run 32): both outlines and the
-grade rebuilt their products, and the derivative's whole sign-off run and
-its release run ended in SIGNOFF PASS, with `tb/pending` empty (see
-[Status](#status)). Release 1.3 stands at commit `c8077b0` (run 29) and
-release 1.2.1 at commit `9add0a9` (run 26).
+macros and the channel PLL as a black box. This is release 1.4.1. It mends
+two defects of the RTL in every delivered layout. From some power-up states
+the control divider stopped before the control reset register had captured
+the reset, so the AXI readies and valids showed power-up values after the
+start-up wait, and a response valid met the first `axi_clk` edge after the
+release. In scan mode the PLL's enable, fb_div and bw_sel pins followed the
+scan chains. The divider now stops only while the control reset register
+holds 0, and while `scan_mode` is 1 the PLL pins hold enable 0, fb_div 8 and
+bw_sel 0 (kanpur-sst specification, sections 8, 10.4, 11 and 12.4). The
+release and compact outlines, the 1.28 GHz grade and the 256x128 derivative
+are each mended on their routed database, with 14 to 17 cells added and one
+or two removed, and their pins, outline and M9 unchanged. Release 1.4.1
+takes its figures from run 34, a clean checkout of commit `a84f071` whose
+checks were completed on the same build at commit `39cf37f`: the whole
+sign-off run and the release run of every layout ended in SIGNOFF PASS,
+with `tb/pending` empty (see [Status](#status)). Release 1.4 stands at commit `14734fc` (run
+32), release 1.3 at `c8077b0` (run 29) and release 1.2.1 at `9add0a9` (run
+26).
 
-![Routed layout of the 256x128 derivative, run 32](runs/kanpur_sst_256x128_layout.png)
+![Routed layout of the mended release outline, run 34](runs/kanpur_sst-readback_layout.png)
+
+![The mend's cells in the release outline: PLL pin gates above the PLL, the scan_mode buffer and the divider's toggle logic, run 34](runs/kanpur_sst-readback_mend_cells.png)
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures
-of each outline, of the 1.28 GHz grade and of the 256x128 derivative, and
-names the check that gave each (records in `runs/`). Both outlines are the layouts of release 1.1.1
-(run 22), rebuilt by make from the frozen sources and patched, in run 26
-as in run 24, and rebuilt again byte for byte in run 29. The grade's
-figures are those of run 29, at its own clocks and limits, and the
-derivative's those of run 32. Every layout
+of each outline, of the 1.28 GHz grade and of the 256x128 derivative, all
+mended, and names the check that gave each (records in `runs/`). Every
+figure comes from run 34 at the layout's own clocks and limits. Every layout
 figure rests on the abstract SRAM models and the project's own PLL views,
 so each is an estimate.
 
-| Target                                         | Limit                 | Release outline (run 26)        | Compact outline (run 26)        | 1.28 GHz grade (run 29) | 256x128 derivative (run 32) | Check |
-|------------------------------------------------|-----------------------|---------------------------------|---------------------------------|---------------------------------|---------------------------------|-------|
-| Core clock                                     | 1.152 GHz, grade 1.28 GHz | 1.152 GHz (868 ps) | 1.152 GHz (868 ps) | 1.28 GHz (781.25 ps) | 1.152 GHz (868 ps) | sign-off sdc, slack |
-| PLL_CONFIG reads the setting that the PLL runs | every case of interface 5.2 | met                       | met                             | met, at 6.25 and 6.944 ns | met | bench +test=bypass, in RTL and on both netlists |
-| Setup at SS, func / bypass / shift             | slack >= 0            | +28.3 / +765.1 / +3483.4 ps     | +39.5 / +770.1 / +3484.5 ps     | +6.6 / +658.5 / +3521.8 ps | +28.9 / +725.0 / +3524.9 ps | sign-off slack |
-| Hold at SS, TT and FF, every mode              | slack >= 0            | +2.1 ps (FF)                    | +6.9 ps (FF)                    | +10.4 ps (FF) | +8.0 ps (FF) | sign-off slack |
-| Clock insertion from `u_pll/clk_out`, core     | <= 350 ps             | 342.1 ps (SS), 225.6 ps (FF)    | 338.5 ps (SS), 223.1 ps (FF)    | 338.6 ps (SS), 226.5 ps (FF) | 335.6 ps (SS), 226.7 ps (FF) | clock_tree_check |
-| Clock insertion through the control divider    | <= 420 ps             | 300.6 ps (SS), 188.1 ps (FF)    | 319.2 ps (SS), 200.6 ps (FF)    | 325.5 ps (SS), 204.8 ps (FF) | 323.5 ps (SS), 202.6 ps (FF) | clock_tree_check |
-| Clock skew, every mode, SRAM clock pins included | <= 80 ps            | 61.3 ps (SS), 46.1 ps (FF)      | 54.1 ps (SS), 41.1 ps (FF)      | 45.2 ps (SS), 30.4 ps (FF) | 43.4 ps (SS), 34.4 ps (FF) | clock_tree_check |
-| SLVT share of cells                            | <= 25%                | 10.9%                           | 7.8%                            | 12.7% | 9.9% | slvt_share |
-| Static IR drop, VDD / VSS / VDD_PLL at SS      | <= 2%                 | 0.82% / 0.95% / 0.61%           | 1.56% / 1.39% / 0.61%           | 0.91% / 1.06% / 0.61% | 0.82% / 0.95% / 0.61% | sign-off ir, ir_check |
+| Target                                         | Limit                 | Release outline         | Compact outline         | 1.28 GHz grade          | 256x128 derivative      | Check |
+|------------------------------------------------|-----------------------|-------------------------|-------------------------|-------------------------|-------------------------|-------|
+| Core clock                                     | 1.152 GHz, grade 1.28 GHz | 1.152 GHz (868 ps)  | 1.152 GHz (868 ps)      | 1.28 GHz (781.25 ps)    | 1.152 GHz (868 ps)      | sign-off sdc, slack |
+| AXI readies and valids at power-up             | low after the 64 start-up edges and at the first `axi_clk` edge, from every state | met | met | met | met | bench start-up checks in every run, RTL and both netlists; powerup-check, 2,000 random starts and the failing state |
+| PLL pins in scan shift and capture             | enable 0, fb_div 8, bw_sel 0 | held at 3,367 clock edges | held at 3,367 clock edges | held at 3,289 clock edges | held at 3,289 clock edges | scan-shift-check |
+| PLL_CONFIG reads the setting that the PLL runs | every case of interface 5.2 | met               | met                     | met, at 6.25 and 6.944 ns | met                   | bench +test=bypass, in RTL and on both netlists |
+| Setup at SS, func / bypass / shift             | slack >= 0            | +28.3 / +765.2 / +3477.0 ps | +39.5 / +770.1 / +3484.3 ps | +6.6 / +658.5 / +3520.1 ps | +28.9 / +724.8 / +3522.9 ps | sign-off slack |
+| Hold at SS, TT and FF, every mode              | slack >= 0            | +2.1 ps (FF)            | +6.9 ps (FF)            | +10.4 ps (FF)           | +8.0 ps (FF)            | sign-off slack |
+| Clock insertion from `u_pll/clk_out`, core     | <= 350 ps             | 342.3 ps (SS), 225.7 ps (FF) | 338.5 ps (SS), 223.2 ps (FF) | 338.6 ps (SS), 226.5 ps (FF) | 335.6 ps (SS), 226.7 ps (FF) | clock_tree_check |
+| Clock insertion through the control divider    | <= 420 ps             | 300.6 ps (SS), 188.1 ps (FF) | 318.3 ps (SS), 200.2 ps (FF) | 325.7 ps (SS), 204.9 ps (FF) | 323.4 ps (SS), 202.6 ps (FF) | clock_tree_check |
+| Clock skew, every mode, SRAM clock pins included | <= 80 ps            | 61.3 ps (SS), 46.1 ps (FF) | 54.1 ps (SS), 41.1 ps (FF) | 45.2 ps (SS), 30.4 ps (FF) | 43.4 ps (SS), 34.4 ps (FF) | clock_tree_check |
+| SLVT share of cells                            | <= 25%                | 10.9%                   | 7.8%                    | 12.7%                   | 9.9%                    | slvt_share |
+| Static IR drop, VDD / VSS / VDD_PLL at SS      | <= 2%                 | 0.82% / 0.95% / 0.61%   | 1.56% / 1.40% / 0.61%   | 0.91% / 1.06% / 0.61%   | 0.82% / 0.95% / 0.61%   | sign-off ir, ir_check |
 | Bump pads inside the die, on every strap of their net under them | every pad | 19 VDD, 19 VSS and 3 PLL pads | 15 VDD, 11 VSS and 3 PLL pads | 19 VDD, 19 VSS and 3 PLL pads | 19 VDD, 19 VSS and 3 PLL pads | bump-sites-check, fault bump_pads_past_edge |
-| VDD_PLL only on its bumps and the PLL pins     | no other connection   | met                             | met                             | met | met | vddpll_isolation, sign-off lvs |
-| DRC and router markers                         | none beyond stock     | 0 and 0 (96 of 480 windows)     | 0 and 0 (80 of 396 windows)     | 0 and 0 (96 of 480 windows) | 0 and 0 (96 of 480 windows) | sign-off drc, routing |
-| Metal width on M8 and M9                       | <= 2.000 um (kit)     | 0 shapes wider                  | 0 shapes wider                  | 0 shapes wider | 0 shapes wider | supply_width_check |
-| Layout against release 1.1.1                   | the patch alone       | 123 cells added, 0 removed, resized or moved, 182 nets rerouted, M8 to M9 unchanged | 123 cells added, 0 removed, resized or moved, 192 nets rerouted, M8 to M9 unchanged | against release 1.2.1: ports, pins, pin order, outline and M9 unchanged | against release 1.2.1: ports, pins, pin order, outline and M9 unchanged | sign-off frozen |
+| VDD_PLL only on its bumps and the PLL pins     | no other connection   | met                     | met                     | met                     | met                     | vddpll_isolation, sign-off lvs |
+| DRC and router markers                         | none beyond stock     | 0 and 0 (96 of 480 windows) | 0 and 0 (80 of 396 windows) | 0 and 0 (96 of 480 windows) | 0 and 0 (96 of 480 windows) | sign-off drc, routing |
+| Metal width on M8 and M9                       | <= 2.000 um (kit)     | 0 shapes wider          | 0 shapes wider          | 0 shapes wider          | 0 shapes wider          | supply_width_check |
+| Layout against its start                       | the patch and the mend alone | against release 1.1.1: 140 cells added, 2 removed, 0 resized or moved, 218 nets rerouted, M8 to M9 unchanged | against release 1.1.1: 140 cells added, 2 removed, 0 resized or moved, 229 nets rerouted, M8 to M9 unchanged | against the release outline: ports, pins, pin order, outline and M9 unchanged | against the release outline: ports, pins, pin order, outline and M9 unchanged | sign-off frozen |
 | Die area                                       | <= 45,224 um2, compact <= 38,800 um2 | 45,223.7 um2 (232.956 x 194.130 um) | 38,763.4 um2 (215.568 x 179.820 um) | 45,223.7 um2 (232.956 x 194.130 um) | 45,223.7 um2 (232.956 x 194.130 um) | sign-off goals |
-| Figures accepted per clock                     | >= 2.0                | 2.000                           | 2.000                           | 2.000 | 2.000 | bench +test=workload |
-| Lookups per clock                              | >= 1.0                | 1.000                           | 1.000                           | 1.000 | 1.000 | bench +test=workload |
-| Border lookup latency                          | <= 8 cycles           | 5                               | 5                               | 5 | 5 | bench +test=workload |
+| Figures accepted per clock                     | >= 2.0                | 2.000                   | 2.000                   | 2.000                   | 2.000                   | bench +test=workload |
+| Lookups per clock                              | >= 1.0                | 1.000                   | 1.000                   | 1.000                   | 1.000                   | bench +test=workload |
+| Border lookup latency                          | <= 8 cycles           | 5                       | 5                       | 5                       | 5                       | bench +test=workload |
 | Starting utilization, aspect                   | 53% (compact 62%), 1.2 : 1 | 53.0% at the floorplan, 1.200 | 61.9% at the floorplan, 1.199 | 54.9% in the release outline (band 51 to 55%), 1.200 | 54.7% in the release outline (band 51 to 55%), 1.200 | floorplan, utilization_check |
-| Cells                                          | about 50,000          | 51,514 after synthesis of the patched RTL, 123 added to the layout | 51,514 and 123 | 52,068 after synthesis at 781.25 ps | 51,497 after synthesis, 8 carry and 4 buffer SRAM macros | sign-off size, frozen |
-| Power on the workload at SS                    | none set              | 141.7 mW (110.0 mW in macros)   | 141.0 mW (110.0 mW in macros)   | 157.4 mW (121.4 mW in macros) | 141.2 mW (109.7 mW in macros) | sign-off power |
-| Eight-copy test top, routing and neighbours    | clean, every check met | met, least hold +6.0 ps         | met, least hold +29.4 ps        | met, least hold +19.3 ps | met with release 1.2.1, least hold +21.9 ps (derivative) and +6.0 ps | make chip-top |
+| Cells                                          | about 50,000          | 51,397 after synthesis of the mended RTL | 51,397 | 51,652 after synthesis of the mended RTL at 781.25 ps | 51,365 after synthesis of the mended RTL, 8 carry and 4 buffer SRAM macros | sign-off size |
+| Power on the workload at SS                    | none set              | 141.7 mW (110.0 mW in macros) | 141.0 mW (110.0 mW in macros) | 157.4 mW (121.4 mW in macros) | 141.2 mW (109.7 mW in macros) | sign-off power |
+| Eight-copy test top, routing and neighbours    | clean, every check met | met, least hold +6.0 ps | met, least hold +29.4 ps | met, least hold +19.3 ps | met with the release outline, least hold +21.9 ps (derivative) and +6.0 ps | make chip-top |
 
 ## Status
+
+Release 1.4.1 takes its figures from run 34. On a clean clone of commit
+`a84f071` with an empty build folder, `make finish handoff` built each of
+the four layouts from synthesis, through its earlier patch or flow, to
+the mend and its hand-off views. `make signoff SIGNOFF_FLAGS=--record`
+then ran the whole sign-off command and every own check of each, and each
+whole run ended in SIGNOFF PASS with 30 checks passed. Later commits,
+pulled into the same clone, changed no layout input. Commit `7224a45` and
+`49a87ef` start the four-state check's divider loop at a power-up state of
+silicon and give its shift run the reference clock, commit `b0be7b8` lets
+the scan chain tracer follow a CKINVDC inverter, which the grade's check
+met on the mended netlist, and commit `39cf37f` gives the two new planted
+faults a build step. The checks that those commits touch were run again on
+the same build and passed. `make release` then ran the release bars of
+each layout one at a time at `39cf37f`, and each ended in SIGNOFF PASS
+with 32 checks: 13, 14, 15 and 15 planted faults caught (release, compact,
+grade, derivative), every committed view equal to the build and 21 of 21
+recorded figures unchanged. `make chip-top` placed eight copies
+of each layout's views on the bump array (four of the derivative and four
+of the release outline for the derivative). `signoff lock` passes, and
+`tb/pending` holds no row.
+
+The changes since release 1.4 are listed below. The earlier patches and
+stages stay in the build, since every mend starts from their layout, and
+the layouts before the mend rebuild byte for byte from the same commit.
+
+* `eco/powerup_rtl.patch` stops the control divider only while the
+  control reset register holds 0, and holds the PLL pins at enable 0,
+  fb_div 8 and bw_sel 0 while `scan_mode` is 1. Register names are
+  unchanged.
+* The mend stage (`flow/mend.tcl`, `make mend`) copies the fan-in cones of
+  the divider's D pin and the nine PLL pin bits, listed in
+  `eco/powerup_endpoints.txt`, from the synthesis of the mended copy
+  (`flow/mend_plan.py`), removes the gates that then drive nothing, and
+  routes only the touched nets. It runs after the readback patch of both
+  outlines and after the supply stage of the grade and the derivative.
+  The sign-off `equiv` and `rtl` checks prove each mended netlist against
+  that synthesis and the mended RTL, and `frozen` holds every layout to its
+  start (specification, section 12.4).
+* The testbench's start-up, which every functional and bypass run uses,
+  requires the AXI readies and valids low once `ctrl_rst_n` has been held
+  for the start-up wait, and low at the first `axi_clk` edge after the
+  release (`eco/powerup_bench.patch`, design review finding F3). `make
+  powerup-check` runs its `+test=power_up` from 2,000 random power-up
+  states and from the failing state of the finding; before the mend 28 of
+  2,000 starts and the failing state fail it (planted fault
+  `powerup_before_mend`).
+* The scan shift check watches the PLL pins at every clock edge through a
+  shift, a capture and a second shift (finding F4). On the layout before
+  the mend it reads fb_div 63, bw_sel 3 and enable 1 (planted fault
+  `scan_pll_pins_free`).
+* With the PLL pins constant in scan mode, the shift mode's bound and hold
+  exception between `scan_clk` and `ref_clk` and the static crossing entry
+  of the PLL settings matched nothing. The exceptions now apply only to a
+  layout without the mend's gates, and the crossing entry stays with the
+  release 1.1.1 configuration.
+* A layout stage's stamp holds the settings that make passes to it, not
+  the text of the Makefile, so editing a target reruns no stage.
+* The specification (sections 8, 10.2, 10.4, 11, 12.4 and 15), the
+  interface (section 4 and the ports table), the integration note
+  (section 6) and the design review (findings F3 and F4) state the mended
+  behaviour. The interface and specification also correct three
+  statements and add six rules of the block's existing behaviour
+  (interface sections 4, 5.1, 5.2 and 6, specification sections 3.2, 5
+  and 7).
 
 Release 1.4 takes its figures from commit `14734fc`. On a clean clone of
 that commit with an empty build folder (run 32), `make handoff-sums`,
@@ -314,8 +384,9 @@ Known weaknesses are listed here, since no check fails on them.
   The compact copies then take 250 x 200 um of the chip each, as do the
   release copies in x (250 x 250 um), so the compact outline saves chip
   area between rows only (eight-copy test top, run 26).
-* The `frozen` check of release 1.2 holds the placement of every old cell,
-  the clock tree but for the 45 new flip-flops, the pins, the outline and
+* The `frozen` check of both outlines holds the placement of every cell of
+  release 1.1.1 but the two gates that the mend removes, the clock tree
+  but for the 45 new flip-flops of the readback, the pins, the outline and
   M8 to M9. The base layers change, because the fillers give way to the new
   cells, and M1 to M7 change on the rerouted nets, so neither is held.
 * The supply width check is the project's own stand-in for the stated
@@ -434,7 +505,7 @@ signs off that base alone.
 | `make readback-mutants` | the nine readback mutants of `tests/cases/mutants/readback/` against the bench runs that read PLL_CONFIG |
 | `make bump-sites-update` | the bump pads of the final DEF and their feed points, written into `signoff/outline/*_grid.toml` (`make bump-sites-check` compares them, and is an own check) |
 | `make drop-images`   | the VDD and VSS drop maps with the pads in `runs/`, from the voltages of the last whole sign-off run |
-| `make images`        | the layout, clock-tree, PLL-corner supply and patched-cell pictures in `runs/` |
+| `make images`        | the layout, clock-tree, PLL-corner supply, patched-cell and mended-cell pictures in `runs/` |
 | `make timing-excerpts` | the path and clock-offset excerpts of the run records |
 | `make signoff`       | everything from a clean checkout, the hand-off views, then the whole sign-off run and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release`       | the release run of the sign-off command, after `make signoff`, into `build/signoff_release-readback` (`build/signoff_release-compact-readback`) |
