@@ -90,7 +90,9 @@ of the release outline for the derivative). `signoff lock` passes, and
 
 The changes since release 1.4 are listed below. The earlier patches and
 stages stay in the build, since every mend starts from their layout, and
-the layouts before the mend rebuild byte for byte from the same commit.
+no script of an earlier patch was retired. The release outline and the
+grade rebuilt their release 1.4 GDS byte for byte before the mend (run
+33).
 
 * `eco/powerup_rtl.patch` stops the control divider only while the
   control reset register holds 0, and holds the PLL pins at enable 0,
