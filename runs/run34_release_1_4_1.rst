@@ -159,8 +159,24 @@ compact outline        +29.4 ps, ``trap_out0_data[0]`` in shift at FF
 
   PASS every neighbour check meets and agrees
 
-6 Not run
-=========
+6 Power-up on the final netlists
+================================
 
-The local test command ran on a clean clone of ``cf82237`` (section 7 of
-the README gives its time). No other check was left out.
+``make powerup-check POWERUP_NETLIST=build/NAME/final.v`` ran the
+power-up run on each layout's final netlist from 40 random starts too,
+beside the RTL's 2,000 and the failing state.
+
+=====================  ==========================================
+Layout                 Result
+=====================  ==========================================
+release outline        rtl 2000 of 2000, fixed 1 of 1, netlist 40 of 40
+compact outline        rtl 2000 of 2000, fixed 1 of 1, netlist 40 of 40
+1.28 GHz grade         rtl 2000 of 2000, fixed 1 of 1, netlist 40 of 40
+256x128 derivative     rtl 2000 of 2000, fixed 1 of 1, netlist 40 of 40
+=====================  ==========================================
+
+7 Test command
+==============
+
+The test command passed on a clean clone of ``cf82237`` with an empty home
+folder and ``CI=true`` in 1,137 s, beside the power-up netlist runs above.

@@ -85,8 +85,12 @@ with 32 checks: 13, 14, 15 and 15 planted faults caught (release, compact,
 grade, derivative), every committed view equal to the build and 21 of 21
 recorded figures unchanged. `make chip-top` placed eight copies
 of each layout's views on the bump array (four of the derivative and four
-of the release outline for the derivative). `signoff lock` passes, and
-`tb/pending` holds no row.
+of the release outline for the derivative), and every test top met its
+checks with the least hold slacks of release 1.4. `make powerup-check`
+also passed on each layout's final netlist from 40 random starts.
+`signoff lock` passes, and `tb/pending` holds no row. The test command
+passed on a clean clone of `cf82237` with an empty home folder and
+`CI=true` in 1,137 s.
 
 The changes since release 1.4 are listed below. The earlier patches and
 stages stay in the build, since every mend starts from their layout, and
