@@ -27,8 +27,9 @@ The findings of the first review are listed below.
        write that set. Clearing early counts live records as orphans, clearing
        late wipes new records.
      - high
-     - Carries wait 5 cycles after the pair. Orphans are counted and the set is
-       cleared when the markers reach L4. Every clear carries the set it read.
+     - Carries wait 5 cycles after the pair. The set's occupancy is taken for
+       ORPHANS and the set is cleared when the markers reach L4. Every clear
+       carries the set it read.
      - ``+test=markers``
    * - R2
      - A figure wholly inside one stripe gets corners at the border scanlines,

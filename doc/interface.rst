@@ -194,7 +194,7 @@ Offset   Name            Access  Reset         Contents
 0x014    STALE           RO      0             markers retired alone
 0x018    MISMATCH        RO      0             rejoined figures with a crossing mismatch
 0x01C    NORECORD        RO      0             continuing figures without a record
-0x020    ORPHANS         RO      0             records never looked up, counted at the swap
+0x020    ORPHANS         RO      0             records never looked up, taken at the swap
 0x024    OVERFLOW        RO      0             carry records dropped for lack of a slot
 0x030    COUNTER_CLEAR   WO      0             bit k clears counter k, reads 0
 =======  ==============  ======  ============  ===========================================
@@ -330,7 +330,7 @@ Several hits for one lookup                    The lowest exact hit wins, ways 0
 Lookup and marker pair                         They never issue in one cycle. Lookups before the pair read and clear
                                                the old set before the swap at L4. Lookups after it read the new set.
 Carry and marker pair                          Carries wait until 5 cycles after the pair, so no new record reaches
-                                               the set before its orphans are counted and it is cleared.
+                                               the set before the swap takes its occupancy and clears it.
 Marker on one lane, figure on the other        The figure issues. The marker waits for a marker on the other lane.
 Markers with different stripe numbers          The older is retired alone and counted in STALE, and needs no credit.
                                                The other waits. Markers exactly 2^15 apart retire the lane 0 marker.

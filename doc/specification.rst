@@ -322,16 +322,16 @@ without a lookup has all three flags clear.
 
 There is no second probe. A one-step difference that crosses a pixel edge
 changes the whole-pixel part, so it is a miss, and the record stays in the
-table until the next set swap counts it as an orphan. The cases are listed
+table until the next set swap takes it for ORPHANS. The cases are listed
 below for a record carried with crossing 100.0.
 
-=================  ===================  ===========================================
+=================  ===================  =========================================================
 Crossing at F      Lookup result        Counters
-=================  ===================  ===========================================
+=================  ===================  =========================================================
 100.0              exact hit            none
 100.03125          whole hit            MISMATCH + 1
-99.96875           miss                 NORECORD + 1 now, ORPHANS + 1 at the swap
-=================  ===================  ===========================================
+99.96875           miss                 NORECORD + 1 now, ORPHANS + 1 two edges after the next swap
+=================  ===================  =========================================================
 
 6.6 Expected record loss
 ------------------------
@@ -378,8 +378,8 @@ marker. A stale marker needs no credit.
 
 Carries are blocked at issue in cycles m+1 to m+4 and allowed from m+5
 (CARRY_HOLD = 5). The markers reach L4 at m+12. At that edge the occupancy of
-the set that the old stripe read is added to ORPHANS, and that set's valid
-bits, overflow store and occupancy are cleared. The set is the new current
+the set that the old stripe read is taken for ORPHANS, which counts it at
+m+14, and that set's valid bits, overflow store and occupancy are cleared. The set is the new current
 set. The hold follows from the pipeline.
 
 * The last lookup of the old stripe issues at m-1 and clears its winner at L3
@@ -391,7 +391,7 @@ set. The hold follows from the pipeline.
 
 Both markers leave on their own outputs in order with the figures. The first
 marker pair after core reset opens the first stripe, which makes no lookups
-and so counts no missing records. Its swap counts the orphans of an empty set.
+and so counts no missing records. Its swap takes the occupancy of an empty set.
 
 8 Clocks
 ========

@@ -1,33 +1,25 @@
 # kanpur-sst
 
 kanpur-sst is the stripe-boundary seam stitcher of one render channel of a
-mask-inspection render ASIC. It clips two streams of trapezoids per clock to
-the current stripe, keeps the pieces that continue into the next stripe in a
-four-way hashed carry table, and rejoins them with their carried crossings in
-the next stripe, so that both sides of every seam use the same snapped
-corners. The block is flat in ASAP7 at 1.152 GHz, with 51,000 cells, 20 SRAM
-macros and the channel PLL as a black box. This is release 1.4.1. It mends
-two defects of the RTL in every delivered layout. From some power-up states
-the control divider stopped before the control reset register had captured
-the reset, so the AXI readies and valids showed power-up values after the
-start-up wait, and a response valid met the first `axi_clk` edge after the
-release. In scan mode the PLL's enable, fb_div and bw_sel pins followed the
-scan chains. The divider now stops only while the control reset register
-holds 0, and while `scan_mode` is 1 the PLL pins hold enable 0, fb_div 8 and
-bw_sel 0 (kanpur-sst specification, sections 8, 10.4, 11 and 12.4). The
+mask-inspection render ASIC. It clips two streams of trapezoids per clock
+to the current stripe, keeps the pieces that continue into the next stripe
+in a four-way hashed carry table, and rejoins them with their carried
+crossings in the next stripe, so that both sides of every seam use the same
+snapped corners. The block is flat in ASAP7 at 1.152 GHz, with 51,000
+cells, 20 SRAM macros and the channel PLL as a black box. This is release
+1.4.1. Its control divider stops only while the control reset register
+holds 0, and while `scan_mode` is 1 the PLL pins hold enable 0, fb_div 8
+and bw_sel 0 (kanpur-sst specification, sections 8, 10.4, 11 and 12.4). The
 release and compact outlines, the 1.28 GHz grade and the 256x128 derivative
-are each mended on their routed database, with 14 to 17 cells added and one
-or two removed, and their pins, outline and M9 unchanged. Release 1.4.1
-takes its figures from run 34, a clean checkout of commit `a84f071` whose
-checks were completed on the same build at commit `39cf37f`: the whole
-sign-off run and the release run of every layout ended in SIGNOFF PASS,
-with `tb/pending` empty (see [Status](#status)). Release 1.4 stands at commit `14734fc` (run
-32), release 1.3 at `c8077b0` (run 29) and release 1.2.1 at `9add0a9` (run
-26).
+each carry this as a functional change on their routed database, with their
+pins, outline and M9 unchanged. Release 1.4.1 takes its figures from run
+34, a clean checkout of commit `a84f071` whose checks were completed on the
+same build at commit `39cf37f`: the whole sign-off run and the release run
+of every layout ended in SIGNOFF PASS, with `tb/pending` empty (see
+[Status](#status)). Release 1.4 stands at commit `14734fc` (run 32),
+release 1.3 at `c8077b0` (run 29) and release 1.2.1 at `9add0a9` (run 26).
 
-![Routed layout of the mended release outline, run 34](runs/kanpur_sst-readback_layout.png)
-
-![The mend's cells in the release outline: PLL pin gates above the PLL, the scan_mode buffer and the divider's toggle logic, run 34](runs/kanpur_sst-readback_mend_cells.png)
+![Routed layout of the release outline, run 34](runs/kanpur_sst-readback_layout.png)
 
 ## Targets and results
 
