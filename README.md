@@ -82,7 +82,7 @@ checks with the least hold slacks of release 1.4. `make powerup-check`
 also passed on each layout's final netlist from 40 random starts.
 `signoff lock` passes, and `tb/pending` holds no row. The test command
 passed on a clean clone of `cf82237` with an empty home folder and
-`CI=true` in 1,137 s.
+`CI=true` in 1,137 s. Commits after `905adce` change documents only.
 
 The changes since release 1.4 are listed below. The earlier patches and
 stages stay in the build, since every mend starts from their layout, and
